@@ -1,0 +1,482 @@
+QLDPC syndrome decoder specification
+====================================
+
+The decoder is a layered, normalized min-sum decoder for a quasi-cyclic
+circuit-level detector graph of a fault-tolerant quantum controller. The
+controller carries four of them, one for each group of logical patches. One
+decoder takes a window of syndromes, 24 block rows of 64 detectors, iterates
+over a graph of up to 384 block columns (error mechanisms, 64 each) and up to
+1,536 nonzero 64 x 64 circulant blocks, and returns the hard decision of every
+error mechanism with a converged flag and the iteration count.
+
+It is built in ASAP7 for 1.35 GHz (740.7 ps) at the slow corner (SS, 0.63 V,
+100 C, 5% OCV). The top level ``qldpc_decoder`` holds the PLL, the AXI4-Lite
+port, the streams, the sequencer and a merge network. Six copies of one
+hardened partition, ``qldpc_slice``, hold the memories and the per-column
+datapath. Ports and registers are given in the interface specification; this
+document describes how the decoder works and why it is sized as it is.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Decoding
+--------
+
+Graph and windows
+~~~~~~~~~~~~~~~~~
+
+A block at block row ``r`` and block column ``c`` with shift ``s`` connects
+check ``64 r + k`` to error mechanism ``64 c + ((k + s) mod 64)`` for every
+lane ``k`` from 0 to 63. A block column has at most one block in each block
+row. Block rows are called layers below, and each layer is processed as one
+step of the layered schedule.
+
+Layers are processed in a loadable order. Position ``p`` (0 to 23) of the
+order names the syndrome row ``order[p]`` that it uses. Every iteration
+visits all 24 positions in order.
+
+Arithmetic
+~~~~~~~~~~
+
+All values are two's complement.
+
+=====================  =======  =======================================
+quantity               bits     range
+=====================  =======  =======================================
+prior ``L``            5        -16 to +15
+posterior ``P``        8        -127 to +127
+check message ``R``    6        -31 to +31 (at most 24 in use)
+variable message ``Q``  8       -127 to +127
+magnitude ``|Q|``      5        0 to 31
+=====================  =======  =======================================
+
+``sat8(x)`` clips to -127 to +127, so the range is symmetric. A sign bit is 1
+for a negative value and 0 for zero or a positive value. The hard decision of
+an error mechanism is the sign bit of its posterior, and 1 means that the
+mechanism fired.
+
+At the start of a window every posterior is set to its prior, sign-extended.
+In the first iteration every check message reads as zero, so the check
+memory is never cleared.
+
+For layer ``r`` at position ``p``, each block (edge) of the layer is read in
+turn. The posteriors of its block column are rotated by the block's shift, so
+that lane ``k`` holds the posterior of the mechanism joined to check
+``64 r + k``. For each lane:
+
+1. ``Q = sat8(P - R_old)``, where ``R_old`` is this edge's message from the
+   previous iteration (zero in the first).
+2. ``m = min(|Q|, 31)``. Over the edges of the layer, the lane tracks the
+   smallest ``m`` (min1), the second smallest (min2), the edge that gave min1,
+   the parity of the signs of ``Q`` and the parity of the signs of ``P`` (the
+   hard decisions as read).
+
+Once all edges of the layer have been read, each lane of each edge gets a new
+message:
+
+3. ``mag = min2`` if this edge gave min1, else ``min1``; then
+   ``mag = mag - (mag >> 2)``.
+4. ``sign = (Q-sign parity) XOR (syndrome bit of check 64 r + k) XOR sign(Q)``.
+5. ``R_new = sign ? -mag : mag`` and ``P_new = sat8(Q + R_new)``.
+
+``P_new`` is rotated back and written to its column, and ``R_new`` is stored
+for the next iteration. When two edges tie for min1, min2 equals min1, so
+which of them is named as the min1 edge does not change any message.
+
+The result of the decoder is defined by this sequential order: the layers of
+an iteration one after another, and within a layer all reads before any
+write. The pipelined hardware gives exactly the same result (see
+`Hazards and ordering`_).
+
+Convergence and stop
+~~~~~~~~~~~~~~~~~~~~
+
+Layer ``r`` is satisfied in an iteration when, in every lane ``k``, the
+parity of the hard decisions read for that layer equals syndrome bit
+``64 r + k``. A write-back flips a decision when the sign bit of ``P_new``
+differs from the sign bit of ``P`` as read.
+
+An iteration converges when every one of the 24 positions was satisfied and
+no write-back of that iteration flipped a decision. The stored decisions then
+satisfy every check exactly, because they are the ones that were read. The
+decoder stops after the first iteration that converges, or after the
+iteration limit (1 to 255). The correction stream then carries the stored
+decisions, the converged flag and the number of iterations run (1 to 255).
+
+A position whose syndrome row has a bit set in a lane that no edge touches is
+never satisfied, so such a window runs to the limit.
+
+
+Partitioning
+------------
+
+Each slice owns up to 64 block columns, numbered 0 to 63 inside the slice
+(local columns). Which slice owns a global block column is given by the
+column map, loaded over AXI. The schedule generator fills the map so that no
+slice holds more than 256 edges and each layer's edges are spread as evenly as
+the graph allows. Within a slice, local columns are numbered in increasing
+order of their global column, because the readout relies on it.
+
+With a uniform graph the generator's map is the interleave ``c mod 6`` (local
+column ``c div 6``), which puts 10 or 11 edges of every layer into each slice
+of a full window in circuit order. A graph in which half of the columns have
+weight 5 and half weight 3 still loads, because the generator balances edge
+counts rather than column counts.
+
+=================  ===============================================
+item               limit
+=================  ===============================================
+edges per slice    256
+columns per slice  64
+edges per layer    64 in one slice, 11 for the iteration bound
+=================  ===============================================
+
+
+Slice
+-----
+
+Memories
+~~~~~~~~
+
+Every memory stands behind a wrapper that registers the read data at the
+macro, before any logic. The macros' clock-to-output is 218 ps in their
+typical view, 240 ps with the 10% derate that applies to a typical-only view.
+
+=================  ================================  ============================================
+memory             macros                            contents
+=================  ================================  ============================================
+schedule           ``fakeram7_256x32``               one 32-bit entry per edge, in read order
+prior              ``fakeram7_64x256``,              320 bits (64 lanes x 5) per local column;
+                   ``fakeram7_128x64`` (64 rows)     the first macro holds bits 0 to 255
+posterior          8 x ``fakeregfile_64x64``         512 bits per local column; regfile m holds
+                                                     lanes 8m to 8m+7
+check              12 x ``fakeregfile_128x64``       384 bits per edge (64 lanes x 6), two banks
+                                                     of six; edge e is in bank e[7], row e[6:0]
+variable store     9 x ``fakeregfile_64x64``         64 slots of 576 bits: Q and the hard
+                                                     decision as read, 9 bits a lane
+=================  ================================  ============================================
+
+A schedule entry holds the local column (bits 5:0), the shift (11:6), the
+layer position (16:12), the write rank within the layer (22:17) and a
+last-in-layer flag (23). Entries are sorted by position. Within one position,
+the ranks of the slice's ``n`` edges are a permutation of 0 to ``n - 1``. The
+edge count (0 to 256) is loaded with the schedule.
+
+The prior macros have no write mask, so a row is assembled from ten 32-bit
+load words in a 320-bit register and written once, when word 9 arrives. Word
+``w`` holds bits ``32 w`` to ``32 w + 31`` of the row, and lane ``k`` is bits
+``5 k`` to ``5 k + 4``.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+The read side takes one edge a cycle. Every memory wrapper adds an output
+register, so a read takes two cycles from its address to registered data. An
+edge passes these stages:
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+S0     schedule read issued
+S1     schedule macro output
+S2     schedule entry registered
+S3     scoreboard check; posterior and check memory reads issued
+S4     macro outputs
+S5     posterior (512 bits) and check message (384 bits) registered
+S6     forward shifter, first stage (rotate by a multiple of 8 lanes)
+S7     forward shifter, second stage (rotate by 0 to 7 lanes)
+S8     ``Q = sat8(P - R)``, magnitude, signs
+S9     min tracking; Q and hard decision written to the variable store
+S10    local-min record register (C0, the slice's port register)
+=====  ==============================================================
+
+The scoreboard holds one pending-write bit per local column. It is set when
+an edge's posterior read is issued and cleared after that edge's write-back
+has been written, so a later read of the same column waits for it. Only this
+slice stalls. A stall holds S0 to S3 and lets the rest drain. The schedule is read ahead of
+the scoreboard, so its two cycles are not part of the loop below.
+
+The variable store is a ring of 64 slots; the read side stalls while 64 edges
+are between their read and their update. At most three layers are
+outstanding in a slice, counted from the first read of a layer until its
+update has issued its last variable-store read; a fourth waits.
+
+A slice emits exactly one local-min record for each of the 24 positions of
+each iteration, in order. For a position at which it has no edge it emits an
+identity record (min1 = min2 = 31, position 0, both parities 0). After the
+last edge of an iteration the read side goes on with the next iteration at
+once; those layers write nothing until the top releases their merged
+results.
+
+Update pipeline
+~~~~~~~~~~~~~~~
+
+A 64-entry table, written on the read side, holds the column, shift, slot and
+edge number of each edge at index ``(first slot of its layer + write rank)
+mod 64``. The update of a layer starts when its merged result has arrived and
+visits the layer's edges in write-rank order:
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+U0     table read; variable store read issued at the edge's slot
+U1     macro output
+U2     Q and hard decision registered
+U3     message select and normalization, ``R_new``
+U4     ``P_new = sat8(Q + R_new)``, flip detection
+U5     inverse shifter, first stage
+U6     inverse shifter, second stage
+U7     write register; posterior and check memory writes issued
+=====  ==============================================================
+
+A flip seen in any write of the iteration is kept and reported with the end
+of the iteration. Merged results wait in a three-entry queue, because three
+layers may be outstanding.
+
+Because all the reads of a layer come before its record, and the update waits
+for the merged result of that layer, every write of a layer follows all of its
+reads. The update may write the edges in any order, so the generator gives a
+column that the next processed layer also reads an early write rank, and a
+late read position in that next layer.
+
+Readout and loads
+~~~~~~~~~~~~~~~~~
+
+After a stop the top reads the hard decisions one local column at a time. The
+slice reads the eight posterior regfiles at the requested column and returns
+the 64 sign bits a fixed number of cycles later, one column a cycle.
+
+Loads arrive on the load bus one 32-bit word a cycle while no window is
+running: prior words, schedule entries and the edge count.
+
+At window start the slice reads its priors for columns 0 to 63 and writes
+them, sign-extended, as posteriors (64 cycles), then starts reading the first
+iteration.
+
+
+Merge network and the five-cycle loop
+-------------------------------------
+
+A local-min record is 18 bits a lane (1,152 bits a slice):
+
+======  =========================
+bits    field
+======  =========================
+4:0     min1
+9:5     min2
+15:10   write rank of the min1 edge
+16      parity of the Q signs
+17      parity of the hard decisions
+======  =========================
+
+The merged result is 20 bits a lane (1,280 bits), broadcast to every slice:
+
+======  ====================================================
+bits    field
+======  ====================================================
+4:0     min1
+9:5     min2
+15:10   write rank of the min1 edge
+18:16   slice that gave min1
+19      Q-sign parity of all slices XOR the syndrome bit
+======  ====================================================
+
+Each record and result carries a tag of the layer position (bits 4:0) and an
+epoch bit (bit 5). The epoch changes at each window start and each stop.
+
+The round trip from the last slice's record of a layer to the merged result
+in every slice is five cycles:
+
+=====  ===============================================  =====================
+cycle  register                                         where
+=====  ===============================================  =====================
+C0     local-min record (slice port register)           slice, at its pins
+C1     row capture, one record for each slice           spine, beside the row
+C2     row merge of the two slices, registered          spine, middle row
+C3     centre merge of the three rows with the          spine, middle row
+       syndrome row
+C4     row broadcast register                           spine, beside each row
+C5     merged result (slice port register)              slice, at its pins
+=====  ===============================================  =====================
+
+A merge of two records takes, in each lane, the smaller min1 (the lower slice
+number on a tie), the smaller of the other min1 and the winner's min2 as
+min2, the winner's rank and slice, and the XOR of the parities. Each stage
+fires only when all its inputs hold the same position and epoch, and it
+drops any record of a stale epoch.
+
+C1 holds one record for each slice. ``lmin_ready`` is a one-cycle
+acknowledgement of each capture, not a level. A slice keeps its record in its
+port register until the acknowledgement arrives, and then presents the next
+one. The top drops a record whose tag equals the one it captured last from
+that slice, since the slice still shows it for two cycles after the capture.
+Two records that follow each other always differ in position or epoch.
+
+The centre merge also decides, for the layer, whether it is satisfied. The top
+keeps that for the iteration and, once every slice has reported the end of
+the iteration's writes with its flip flag, decides whether to go on. It holds
+back the first merged result of iteration ``t + 1`` until it has decided on
+iteration ``t``.
+
+On a stop the top sends ``ctl_stop``. Every slice drops its outstanding
+layers of iteration ``t + 1`` (which have written nothing), clears its
+scoreboard and queues, and acknowledges. The top then clears the merge
+network, and the new epoch makes any record still in flight stale.
+
+
+Hazards and ordering
+--------------------
+
+Columns belong to one slice, so layers interact only through the posteriors
+of that slice. The scoreboard makes the read of a column wait until the
+previous write of that column has been written, and updates are done in layer
+order, so every read sees exactly the posteriors of the sequential order. A
+check message of edge ``e`` is written in the same write as its column's
+posterior, so the next iteration's read of ``e`` also finds it written.
+
+The reads of iteration ``t + 1`` may run ahead of the decision on ``t``. They
+change no memory, so a stop can drop them.
+
+The slot ring and the three-layer limit bound what the read side can run
+ahead, and a layer's update never waits for a later layer, so the pipeline
+cannot deadlock: the oldest outstanding layer always has every slice's record
+issued, and its update can always start.
+
+
+Iteration bound
+---------------
+
+The bound of 450 cycles an iteration at 64 lanes rests on these figures:
+
+* At most 11 edges per layer per slice, which the column map gives on a full
+  circuit-ordered window (1,536 edges over 24 layers and 6 slices is 10.7 on
+  average).
+* The read side takes one edge a cycle: 24 x 11 = 264 cycles.
+* The loop from a posterior read (S3) to the write-back of the same column is
+  7 (S3 to C0) + 5 (C1 to C5) + 8 (U0 to U7) = 20 cycles, plus one or two
+  cycles until the written posterior can be read again, about 22 in all.
+* A layer is outstanding from its first read until its update has issued the
+  last variable-store read (U0). With 11 edges, the last read is at cycle 10,
+  its record in C0 at 17, the merged result in C5 at 22 and the last U0 at
+  about 33, so a layer is outstanding for about 34 cycles. Three outstanding
+  layers cover 33 cycles of reading, so the read side loses about one cycle in
+  three layers: 24 x 34 / 3 = 272 cycles.
+* A column that recurs in the next processed layer stalls the read of that
+  layer until its write is done: at most about 22 cycles less the distance between
+  its write rank in the first layer and its read position in the next. The
+  layer-order rule keeps such recurrences to the few that the graph forces.
+* The convergence decision holds the next iteration's first merged result for
+  about 10 cycles.
+
+The schedule generator prints its prediction for a schedule, and the
+testbench measures the real figure on the full window.
+
+
+Top level
+---------
+
+Clocking and resets
+~~~~~~~~~~~~~~~~~~~
+
+``u_pll`` multiplies the 100 MHz ``ref_clk`` by ``fbdiv / refdiv`` from the
+PLL configuration register (27 / 2 at reset, 1.35 GHz). Its output goes
+through the core test clock mux, which selects ``test_clk`` when
+``test_mode`` is 1, and then drives the core domain (SDC clock
+``core_clk``). The same clock leaves the block on ``synd_clk`` and
+``corr_clk``, which the syndrome source and the correction sink use to time
+the streams. The AXI domain runs on ``axi_aclk``.
+
+The core reset is active while ``rst_n`` is low or the PLL is not locked.
+Both are synchronized into the core domain and reach the slices through a
+register. Flip-flops have no asynchronous reset, so every reset acts on a
+clock edge, and each reset's minimum length (interface specification) covers
+its synchronizers and pipelines.
+
+Load path
+~~~~~~~~~
+
+AXI writes to apertures and settings pass through an asynchronous FIFO with
+Gray-coded pointers into the core domain, and a registered load bus takes
+them down the spine to the slices. Memory writes wait in the FIFO while a
+window is running; settings are taken at once, and each window latches the
+settings at its start.
+
+A reset of either domain, or a loss of lock, clears both FIFO pointers
+through a request and acknowledge handshake. The write side stays closed
+until both domains have acknowledged. When it opens again, the AXI side first
+sends every setting (control, iteration limit, column count, layer order)
+from its registers, and the core starts no window until it has received them.
+So the core always decodes with the settings that AXI reads back.
+
+While the core is in reset, as seen through a synchronizer in the AXI domain,
+an aperture access gets SLVERR at once, so register writes always complete.
+
+Syndrome buffer and sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The syndrome buffer holds two windows of 24 rows. The sequencer takes a full
+window when decoding is enabled, the settings have arrived, no load is in
+progress and the previous window's readout has finished. It starts the
+slices, counts iterations, decides on convergence, stops the slices, and
+reads the decisions out in block column order through the column map.
+
+
+Floorplan
+---------
+
+The die holds two columns of three slices on either side of a vertical spine
+of top logic. The east column is the same hardened slice placed mirrored
+(MY), so every slice has its pins on the edge that faces the spine. The merge
+network is laid out lane by lane, with lane ``k``'s slice pins and spine logic
+at the same height in every row, so each merge wire runs one row pitch
+straight up or down.
+
+=====================  ===========================================
+item                   first estimate
+=====================  ===========================================
+die                    about 400 x 880 um (1 : 2.2)
+slice                  about 120 x 260 um
+spine                  about 80 um wide
+channels               10 um (at most 12 um)
+north strip            about 60 um: PLL, AXI, syndromes, pins
+south strip            about 20 um: corrections and their pins
+=====================  ===========================================
+
+The PLL (40 x 40 um) sits against the north edge at x = 50 to 90 um with a
+10 um keep-out ring. Nothing but VDDA and VSSA crosses it, so the north end of
+the spine is squeezed east of x = 100 um.
+
+Inside a slice the regfiles stand in four columns, in the order of the data
+flow: posterior (8 x 28 um = 224 um), two check banks (6 x 33.6 um = 202 um)
+and the variable store (9 x 28 um = 252 um). Their pins face the datapath
+slab that uses them. Only processed buses cross a macro column, on M6, which
+is kept below 60% of its tracks there. The variable store sets the slice
+height at about 260 um. The three larger memories sit at the slice's ends.
+
+The slice outline follows from its synthesized area at 62% utilization; the
+figures above are corrected at the first placement.
+
+
+Clock tree, power and test
+--------------------------
+
+The PLL output feeds the test clock mux beside it, then a trunk on M7 down
+the spine to the middle row, which splits to the three rows' taps. Each tap
+drives its two slices' ``clk`` pins and the row's spine registers. Insertion
+from the PLL pin is at most 640 ps and skew at most 120 ps across both
+levels; the slice tree gets 250 ps and 60 ps of that. The top's row taps are
+balanced to the slice's port-register latency, since the merge buses cross
+the boundary on short register-to-register paths.
+
+Slices have M1 and M2 rails with M5 and M6 straps and supply pins on M6. The
+top adds an M7, M8 and M9 mesh from the VDD and VSS bumps, and leaves out the
+PLL and its ring, where VDDA and VSSA run on M8 and M9 from their own bumps.
+The static IR drop is shared as 1% in a slice and 2% at the top for the core
+rails, and 2% on VDDA and VSSA.
+
+Scan chains are per clock domain: core chains shift on ``test_clk`` through
+the test clock mux, and the AXI chain on ``axi_aclk``, which the tester drives
+at 100 MHz. The two domains stay asynchronous in every mode. Clock gates are
+kit ICG cells behind a wrapper, with ``scan_en`` on their test enable.

@@ -1,0 +1,32 @@
+# Slice partition (qldpc_slice): the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 1
+
+[routing]
+top_layer = "M6"
+
+[power]
+corner = "SS"
+macro_mw.fakeram7_64x256 = 1.8
+macro_mw.fakeram7_128x64 = 1.0
+macro_mw.fakeram7_256x32 = 1.0
+macro_mw.fakeregfile_64x64 = 1.0
+macro_mw.fakeregfile_128x64 = 1.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.7407
+
+[[timing.clock]]
+name = "test_clk"
+modes = ["shift", "capture"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.022]
