@@ -1,0 +1,1 @@
+"""Reference model, schedule generator and cycle model of the decoder."""
