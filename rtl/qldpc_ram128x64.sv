@@ -1,0 +1,40 @@
+// Single-port RAM, 128 words of 64 bits, read data registered two cycles after the address
+module qldpc_ram128x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [6:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] macro_data;
+  logic        read_pending;
+  logic        output_clk;
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (macro_data)
+  );
+
+  // Output register
+  always_ff @(posedge clk)
+    read_pending <= enable && !write_enable;
+
+  // The test enable is tied low here and joined to scan_en when the scan
+  // chains are stitched, because this wrapper has no scan port.
+  qldpc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (1'b0),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk)
+    read_data <= macro_data;
+
+endmodule

@@ -1,0 +1,40 @@
+// Single-port RAM, 256 words of 32 bits, read data registered two cycles after the address
+module qldpc_ram256x32 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] macro_data;
+  logic        read_pending;
+  logic        output_clk;
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (macro_data)
+  );
+
+  // Output register
+  always_ff @(posedge clk)
+    read_pending <= enable && !write_enable;
+
+  // The test enable is tied low here and joined to scan_en when the scan
+  // chains are stitched, because this wrapper has no scan port.
+  qldpc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (1'b0),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk)
+    read_data <= macro_data;
+
+endmodule

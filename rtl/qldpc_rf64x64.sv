@@ -1,0 +1,44 @@
+// Two-port register file, 64 words of 64 bits, read data registered two cycles after the address
+module qldpc_rf64x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  logic [63:0] macro_data;
+  logic        read_pending;
+  logic        output_clk;
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (macro_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  // Output register
+  always_ff @(posedge clk)
+    read_pending <= read_enable;
+
+  // The test enable is tied low here and joined to scan_en when the scan
+  // chains are stitched, because this wrapper has no scan port.
+  qldpc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (1'b0),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk)
+    read_data <= macro_data;
+
+endmodule
