@@ -1,6 +1,7 @@
 // Single-port RAM, 256 words of 32 bits, read data registered two cycles after the address
 module qldpc_ram256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -25,12 +26,10 @@ module qldpc_ram256x32 (
   always_ff @(posedge clk)
     read_pending <= enable && !write_enable;
 
-  // The test enable is tied low here and joined to scan_en when the scan
-  // chains are stitched, because this wrapper has no scan port.
   qldpc_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (read_pending),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (output_clk)
   );
 

@@ -1,6 +1,7 @@
 // Two-port register file, 128 words of 64 bits, read data registered two cycles after the address
 module qldpc_rf128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -29,12 +30,10 @@ module qldpc_rf128x64 (
   always_ff @(posedge clk)
     read_pending <= read_enable;
 
-  // The test enable is tied low here and joined to scan_en when the scan
-  // chains are stitched, because this wrapper has no scan port.
   qldpc_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (read_pending),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (output_clk)
   );
 
