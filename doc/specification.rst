@@ -238,8 +238,8 @@ layers may be outstanding.
 Because all the reads of a layer come before its record, and the update waits
 for the merged result of that layer, every write of a layer follows all of its
 reads. The update may write the edges in any order, so the generator gives a
-column that the next processed layer also reads an early write rank, and a
-late read position in that next layer.
+column that one of the next two processed layers also reads an early write
+rank, and a late read position in that later layer.
 
 Readout and loads
 ~~~~~~~~~~~~~~~~~
@@ -252,8 +252,15 @@ Loads arrive on the load bus one 32-bit word a cycle while no window is
 running: prior words, schedule entries and the edge count.
 
 At window start the slice reads its priors for columns 0 to 63 and writes
-them, sign-extended, as posteriors (64 cycles), then starts reading the first
-iteration.
+them, sign-extended, as posteriors (64 cycles). The window start sets every
+scoreboard bit and each prior write clears its column's bit, so the first
+iteration's reads start at once and wait only for the columns not yet
+written. Updates wait until the prior load has finished.
+
+The readout answers ``hd_req`` with ``hd_valid`` four cycles after the
+request reaches the slice's pins. The epoch bit of the slices and of the top
+is 0 after reset and changes at every window start and every stop, so the
+first window after a reset runs with epoch 1.
 
 
 Merge network and the five-cycle loop
@@ -363,10 +370,16 @@ The bound of 450 cycles an iteration at 64 lanes rests on these figures:
   about 33, so a layer is outstanding for about 34 cycles. Three outstanding
   layers cover 33 cycles of reading, so the read side loses about one cycle in
   three layers: 24 x 34 / 3 = 272 cycles.
-* A column that recurs in the next processed layer stalls the read of that
-  layer until its write is done: at most about 22 cycles less the distance between
-  its write rank in the first layer and its read position in the next. The
-  layer-order rule keeps such recurrences to the few that the graph forces.
+* A layer's first write-back lands about 30 cycles after its first read,
+  which is inside the read window of the layer after next. So a column that
+  recurs in either of the next two processed layers stalls the read of that
+  layer until its write is done: at most about 22 cycles less the distance
+  between its write rank in the first layer and its read position in the
+  later one. The layer-order rule therefore keeps a column out of the next
+  two processed layers wherever the graph allows, and the wrap from the last
+  position to the first counts too. In a scratch run of the slice with 10
+  edges a layer, keeping only the next layer clear gave 394 cycles an
+  iteration against 287 with two layers clear.
 * The convergence decision holds the next iteration's first merged result for
   about 10 cycles.
 
