@@ -172,13 +172,18 @@ reset                   minimum length
 ======================  ===================================================
 
 The FIFO handshake does not need to end within the reset, because the load
-FIFO stays closed until it has.
+FIFO stays closed until it has. Neither pointer jumps: each side clears its
+own pointer inside the handshake. So a write that was answered before a
+reset may still be applied, up to the moment the other domain sees the
+reset, or be dropped; software reloads what it wrote just before a reset.
+Every write answered after the FIFO has reopened is applied, once and in
+order.
 
 ==================  =============================  ==============================  ====================================
 event               AXI domain                     load FIFO                       core domain
 ==================  =============================  ==============================  ====================================
-``rst_n`` low       registers keep their values;   emptied (queued writes are      sequencer idle, syndrome buffer
-                    aperture writes get SLVERR      lost); reopens after the        empty, running window and its
+``rst_n`` low       registers keep their values;   emptied (queued writes may      sequencer idle, syndrome buffer
+                    aperture writes get SLVERR      be lost); reopens after the     empty, running window and its
                     until the FIFO reopens          handshake, then the settings    frame abandoned; ``synd_ready`` and
                                                     are sent again                  ``corr_valid`` 0; memories kept
 ``axi_aresetn``     registers to their reset       emptied; reopens after the      a running window goes on with the
