@@ -42,15 +42,15 @@ Arithmetic
 
 All values are two's complement.
 
-=====================  =======  =======================================
-quantity               bits     range
-=====================  =======  =======================================
-prior ``L``            5        -16 to +15
-posterior ``P``        8        -127 to +127
-check message ``R``    6        -31 to +31 (at most 24 in use)
-variable message ``Q``  8       -127 to +127
-magnitude ``|Q|``      5        0 to 31
-=====================  =======  =======================================
+========================  =======  =======================================
+quantity                  bits     range
+========================  =======  =======================================
+prior ``L``               5        -16 to +15
+posterior ``P``           8        -127 to +127
+check message ``R``       6        -31 to +31 (at most 24 in use)
+variable message ``Q``    8        -127 to +127
+magnitude ``|Q|``         5        0 to 31
+========================  =======  =======================================
 
 ``sat8(x)`` clips to -127 to +127, so the range is symmetric. A sign bit is 1
 for a negative value and 0 for zero or a positive value. The hard decision of
