@@ -436,6 +436,30 @@ slices, counts iterations, decides on convergence, stops the slices, and
 reads the decisions out in block column order through the column map.
 
 
+Size
+----
+
+``LANES`` is 64, the planned value, so a block moves through a slice in one
+cycle. The first synthesis of each level (slow corner, every register kept)
+gave these counts, which replace the first estimates of the plan:
+
+===============  ===============  ===============  ==========================
+level            first estimate   first synthesis  registers
+===============  ===============  ===============  ==========================
+slice            50,000           54,839           19,043
+top              35,000           69,010           23,700
+decoder          335,000          398,000          138,000
+===============  ===============  ===============  ==========================
+
+The slice is 10% above its estimate. The top is twice its estimate because
+the merge network's C1 to C4 stages hold 64 lanes for six slices (about
+15,700 flip-flops) and the syndrome buffer 3,072; the merge network alone is
+45,000 cells. Hold buffers on the slices' SRAM inputs and the clock trees
+come on top of these figures at layout. ``LANES`` = 32 would halve the
+datapath but double the cycles of an iteration, and the RTL is built for one
+block a cycle, so the sizes are corrected rather than the lane count.
+
+
 Floorplan
 ---------
 
