@@ -39,3 +39,19 @@ sdc = ["constraints/slice.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/slice.sdc"]
+
+# Port budgets: every slice port is registered inside the slice, and the
+# plan gives the slice at most 40% of the period on a port path
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The bench runs the whole decoder, so the PLL model is needed here too
+[[macro]]
+name = "core_pll"
+lef = "views/core_pll.lef"
+lib = { slow = "views/core_pll_slow.lib", typical = "views/core_pll_typical.lib", fast = "views/core_pll_fast.lib" }
+model = ["tb/models/core_pll_model_pkg.sv", "tb/models/core_pll.sv"]

@@ -1,0 +1,129 @@
+# Decoder build: synthesis, benches and layout
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+
+# Slow-corner Liberty
+# LVT comes first because the first file sets the units, and the macros'
+# views come last.
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VTS := LVT RVT SLVT
+cell_libs = $(addprefix $(KIT_LIB)/asap7sc7p5t_,AO_$(1)_SS_nldm_211120.lib.gz \
+  INVBUF_$(1)_SS_nldm_220122.lib.gz OA_$(1)_SS_nldm_211120.lib.gz \
+  SEQ_$(1)_SS_nldm_220123.lib SIMPLE_$(1)_SS_nldm_211120.lib.gz)
+CELL_LIBS := $(foreach vt,$(VTS),$(call cell_libs,$(vt)))
+SLICE_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256 fakeram7_128x64 fakeram7_256x32
+SLICE_LIBS := $(CELL_LIBS) $(SLICE_MACROS:%=$(KIT_LIB)/%.lib)
+DECODER_LIBS := $(CELL_LIBS) views/core_pll_slow.lib
+
+# Sources, package first
+PACKAGE := rtl/qldpc_pkg.sv
+SHARED_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL := $(SHARED_RTL) $(sort $(wildcard rtl/slice/*.sv))
+DECODER_RTL := $(SHARED_RTL) $(sort $(wildcard rtl/spine/*.sv rtl/top/*.sv)) rtl/slice/qldpc_slice.sv
+
+# The top reads only the slice's port list, and the slices and the PLL stay
+# instances.
+SLICE_BOXES :=
+DECODER_BOXES := qldpc_slice core_pll
+
+# Input keys
+# A result is redone when the content of its inputs changes, whatever the
+# file dates say. The key covers the sources, script, constraints and
+# in-tree views, and the names of the kit's Liberty and the black boxes.
+input_key = $(firstword $(shell { cat $(1); echo "$(2)"; } | sha256sum))
+
+SLICE_INPUTS := $(SLICE_RTL) constraints/slice.sdc tools/synth.tcl tools/tools.mk
+SLICE_KEY := $(call input_key,$(SLICE_INPUTS),$(SLICE_RTL) $(SLICE_LIBS) $(SLICE_BOXES))
+SLICE_SYNTH := $(BUILD)/slice/synth
+SLICE_NETLIST := $(SLICE_SYNTH)/qldpc_slice.v
+SLICE_STAMP := $(SLICE_SYNTH)/inputs.$(SLICE_KEY)
+
+DECODER_INPUTS := $(DECODER_RTL) constraints/decoder.sdc views/core_pll_slow.lib tools/synth.tcl tools/tools.mk
+DECODER_KEY := $(call input_key,$(DECODER_INPUTS),$(DECODER_RTL) $(DECODER_LIBS) $(DECODER_BOXES))
+DECODER_SYNTH := $(BUILD)/decoder/synth
+DECODER_NETLIST := $(DECODER_SYNTH)/qldpc_decoder.v
+DECODER_STAMP := $(DECODER_SYNTH)/inputs.$(DECODER_KEY)
+
+.PHONY: synth synth-slice synth-decoder \
+  early early-slice early-decoder bench place-slice place-decoder \
+  ci test-model check-floorplan clean FORCE
+
+# Synthesis
+
+synth: synth-slice synth-decoder
+
+synth-slice: $(SLICE_STAMP)
+
+synth-decoder: $(DECODER_STAMP)
+
+$(SLICE_STAMP): $(if $(wildcard $(SLICE_NETLIST)),,FORCE)
+	rm -f $(SLICE_SYNTH)/inputs.*
+	$(call synthesize,qldpc_slice,$(SLICE_RTL),$(SLICE_LIBS),constraints/slice.sdc,$(SLICE_NETLIST),$(SLICE_SYNTH)/reports,$(SLICE_BOXES))
+	sha256sum $(SLICE_INPUTS) > $@
+
+$(DECODER_STAMP): $(if $(wildcard $(DECODER_NETLIST)),,FORCE)
+	rm -f $(DECODER_SYNTH)/inputs.*
+	$(call synthesize,qldpc_decoder,$(DECODER_RTL),$(DECODER_LIBS),constraints/decoder.sdc,$(DECODER_NETLIST),$(DECODER_SYNTH)/reports,$(DECODER_BOXES))
+	sha256sum $(DECODER_INPUTS) > $@
+
+# Equivalence with the RTL, and the four-state reset check
+include tools/equiv.mk tools/xcheck.mk
+
+# Constraint checks on the synthesized netlists
+# Both levels run even if the first fails, here and in the benches.
+
+early:
+	status=0; \
+	$(MAKE) early-slice || status=1; \
+	$(MAKE) early-decoder || status=1; \
+	exit $$status
+
+early-slice: synth-slice
+	signoff run signoff/slice.toml --early $(SLICE_NETLIST) --out $(BUILD)/synth/early_slice
+
+early-decoder: synth-decoder
+	signoff run signoff/decoder.toml --early $(DECODER_NETLIST) --out $(BUILD)/synth/early_decoder
+
+# Benches
+
+bench:
+	status=0; \
+	signoff run signoff/decoder.toml --only lock,design,bench || status=1; \
+	signoff run signoff/slice.toml --only lock,design,bench || status=1; \
+	exit $$status
+
+# Layout
+
+# The layout's own targets live in flow/Makefile.
+place-slice place-decoder: place-%: synth-%
+	@grep -q '^$@:' flow/Makefile || { echo "flow/Makefile has no $@ target yet"; exit 1; }
+	$(MAKE) -C flow $@
+
+# Continuous integration
+# Every step runs even if an earlier one fails, so that a run shows how far
+# each level gets, and any failure fails the whole.
+CI_STEPS := test-model bench synth place-slice place-decoder early check-floorplan equiv
+
+ci:
+	status=0; \
+	for step in $(CI_STEPS); do \
+	  $(MAKE) $$step || { echo "ci: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+test-model:
+	python3 -m pytest -q tests
+
+check-floorplan:
+	$(MAKE) -C flow check-floorplan-test
+
+clean:
+	rm -rf $(SLICE_SYNTH) $(DECODER_SYNTH) $(BUILD)/synth
+
+FORCE:
