@@ -1,0 +1,122 @@
+# Layout of the slice and the decoder, up to placement
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+FLOW_DIR := $(ROOT)/flow
+-include $(ROOT)/tools/tools.mk
+
+BUILD_DIR ?= $(ROOT)/build
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PNR_THREADS ?= 8
+PYTHON ?= python3
+MAGICK ?= magick
+
+SLICE_NETLIST ?= $(ROOT)/build/slice/synth/qldpc_slice.v
+SLICE_SDC ?= $(ROOT)/constraints/slice.sdc
+DECODER_NETLIST ?= $(ROOT)/build/decoder/synth/qldpc_decoder.v
+DECODER_SDC ?= $(ROOT)/constraints/decoder.sdc
+PLL_LEF ?= $(ROOT)/views/core_pll.lef
+
+# The netlist and SDC are copied in as the synthesis step's results, and make
+# is told (-o) not to rebuild them. That also hides a new netlist from the
+# steps after them, so the first of those steps is removed before each run.
+
+# The platform bars SDF* and ICG*, which the swap has put in, and maps flops
+# to DFFHQx4, which has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+.PHONY: place-slice place-decoder floorplan-slice floorplan-decoder check-floorplan-test require-tools
+
+require-tools:
+	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (tools/tools.mk)"; exit 1; }
+	@test -n "$(OPENROAD_GUI_EXE)" || { echo "OPENROAD_GUI_EXE is not set (tools/tools.mk)"; exit 1; }
+	@test -d "$(FLOW_HOME)" || { echo "FLOW_HOME does not name the flow scripts"; exit 1; }
+
+# Slice
+
+SLICE_OUT = $(BUILD_DIR)/slice
+SLICE_WORK = $(SLICE_OUT)/layout/work
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/slice/base
+SLICE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/slice/config.mk WORK_HOME=$(SLICE_WORK) \
+  FLOW_DIR=$(FLOW_DIR) FLOORPLAN_DIR=$(SLICE_OUT)/floorplan \
+  SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+floorplan-slice:
+	$(PYTHON) $(FLOW_DIR)/floorplan.py slice --netlist $(SLICE_NETLIST) \
+	  --platform $(PLATFORM_DIR) --out $(SLICE_OUT)/floorplan
+
+SLICE_MACROS = fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256 fakeram7_128x64 fakeram7_256x32
+
+SLICE_MACRO_LIBS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+SLICE_MACRO_LEFS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+place-slice: require-tools floorplan-slice
+	mkdir -p $(SLICE_RESULTS) $(SLICE_OUT)/views
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	rm -f $(SLICE_RESULTS)/1_synth.*
+	$(SLICE_FLOW) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc place
+	cd $(SLICE_OUT)/layout && RESULTS=$(SLICE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LIBS="$(SLICE_MACRO_LIBS)" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
+	  OMP_NUM_THREADS=$(PNR_THREADS) \
+	  $(PNR_EXE) -exit $(FLOW_DIR)/scripts/report_place.tcl 2>&1 | tee report_place.log
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_OUT)/views/view.sdc
+	for view in slow:SS typical:TT fast:FF; do \
+	  cd $(SLICE_OUT)/layout && RESULTS=$(SLICE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MACRO_LIBS="$(SLICE_MACRO_LIBS)" VIEW_SDC=$(SLICE_OUT)/views/view.sdc \
+	    VIEWS=$(SLICE_OUT)/views DESIGN=qldpc_slice VIEW=$${view%:*} CORNER=$${view#*:} \
+	    $(PNR_EXE) -exit $(FLOW_DIR)/scripts/write_views.tcl 2>&1 | tee write_views_$${view%:*}.log; \
+	done
+	cd $(SLICE_OUT)/layout && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(SLICE_MACRO_LEFS)" DEF=placed.def IMAGE=placed_full.png WIDTH=1600 \
+	  $(OPENROAD_GUI_EXE) -exit $(FLOW_DIR)/scripts/picture.tcl
+	$(MAGICK) $(SLICE_OUT)/layout/placed_full.png -resize x800 $(SLICE_OUT)/layout/placed.png
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py slice $(SLICE_OUT)/layout/placed.def \
+	  --settings $(SLICE_OUT)/floorplan/settings.json --config $(FLOW_DIR)/slice/config.mk \
+	  --platform $(PLATFORM_DIR)
+
+# Decoder
+
+DECODER_OUT = $(BUILD_DIR)/decoder
+DECODER_WORK = $(DECODER_OUT)/layout/work
+DECODER_RESULTS = $(DECODER_WORK)/results/asap7/decoder/base
+SLICE_VIEWS ?= $(SLICE_OUT)/views
+PLL_LIB ?= $(ROOT)/views/core_pll_slow.lib
+DECODER_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/decoder/config.mk WORK_HOME=$(DECODER_WORK) \
+  FLOW_DIR=$(FLOW_DIR) FLOORPLAN_DIR=$(DECODER_OUT)/floorplan \
+  DECODER_NETLIST=$(DECODER_NETLIST) DECODER_SDC=$(DECODER_SDC) \
+  SLICE_VIEWS=$(SLICE_VIEWS) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+floorplan-decoder:
+	$(PYTHON) $(FLOW_DIR)/floorplan.py decoder --netlist $(DECODER_NETLIST) \
+	  --platform $(PLATFORM_DIR) --slice-settings $(SLICE_OUT)/floorplan/settings.json \
+	  --pll-lef $(PLL_LEF) --out $(DECODER_OUT)/floorplan
+
+place-decoder: require-tools floorplan-decoder
+	test -f $(SLICE_VIEWS)/qldpc_slice.lef -a -f $(SLICE_VIEWS)/qldpc_slice_slow.lib
+	mkdir -p $(DECODER_RESULTS)
+	cp $(DECODER_NETLIST) $(DECODER_RESULTS)/1_2_yosys.v
+	cp $(DECODER_SDC) $(DECODER_RESULTS)/1_2_yosys.sdc
+	rm -f $(DECODER_RESULTS)/1_synth.*
+	$(DECODER_FLOW) -o $(DECODER_RESULTS)/1_2_yosys.v -o $(DECODER_RESULTS)/1_2_yosys.sdc place
+	cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LIBS="$(SLICE_VIEWS)/qldpc_slice_slow.lib $(PLL_LIB)" \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 OMP_NUM_THREADS=$(PNR_THREADS) \
+	  $(PNR_EXE) -exit $(FLOW_DIR)/scripts/report_place.tcl 2>&1 | tee report_place.log
+	cd $(DECODER_OUT)/layout && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(SLICE_VIEWS)/qldpc_slice.lef $(PLL_LEF)" DEF=placed.def \
+	  IMAGE=placed_full.png WIDTH=2400 \
+	  $(OPENROAD_GUI_EXE) -exit $(FLOW_DIR)/scripts/picture.tcl
+	$(MAGICK) $(DECODER_OUT)/layout/placed_full.png -resize x800 $(DECODER_OUT)/layout/placed.png
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py decoder $(DECODER_OUT)/layout/placed.def \
+	  --settings $(DECODER_OUT)/floorplan/settings.json --config $(FLOW_DIR)/decoder/config.mk \
+	  --platform $(PLATFORM_DIR) --lef $(SLICE_VIEWS)/qldpc_slice.lef --lef $(PLL_LEF)
+
+# check_floorplan.py must fail on patched inputs
+check-floorplan-test:
+	$(PYTHON) $(FLOW_DIR)/tests/test_check_floorplan.py

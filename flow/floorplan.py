@@ -1,0 +1,600 @@
+#!/usr/bin/env python3
+"""Derive the slice and decoder outlines and write their placement Tcl."""
+
+import argparse
+import json
+import math
+import re
+import sys
+from fnmatch import fnmatchcase
+from pathlib import Path
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+UTILIZATION = 0.62
+
+# die margin around the core, on the site and row grid
+MARGIN_X = 20 * SITE_WIDTH
+MARGIN_Y = 4 * ROW_HEIGHT
+
+# tapcell settings of the platform, used to estimate the tap area
+TAP_DISTANCE = 25.0
+MACRO_ROWS_HALO = 2.0
+MIN_TAPPED_ROW = 14.0
+
+# soft blockage on each memory's pin edge: global placement leaves it empty,
+# and the hold buffers of later steps are legalized into it
+HOLD_STRIP = 60 * SITE_WIDTH
+
+# track grid of the platform (offset, pitch) for pins
+TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064),
+          "M7": (0.016, 0.064)}
+
+LANES = 64
+LMIN_BITS = 18
+GMIN_BITS = 20
+
+SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3",
+              "DFFLQNx1": "SDFLx1", "DFFLQNx2": "SDFLx2", "DFFLQNx3": "SDFLx3",
+              "DFFHQx4": "SDFHx4"}
+
+# decoder plan
+CHANNEL = 10.0
+SPINE_MIN = 80.0
+NORTH_STRIP = 60.0
+SOUTH_STRIP = 20.0
+SPINE_UTILIZATION = 0.50
+PLL_X = 50.0
+PLL_KEEPOUT = 10.0
+PLL_SIGNAL_KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+
+TOP_NORTH_PINS = ["synd_*", "s_axi_*", "ref_clk", "axi_aclk", "test_clk", "rst_n",
+                  "axi_aresetn", "scan_in*", "test_mode", "scan_en"]
+TOP_SOUTH_PINS = ["corr_*", "scan_out*"]
+
+
+def snap_up(value, step):
+    return math.ceil(round(value / step, 6)) * step
+
+
+# LEF and netlist reading
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif name and words[:1] == ["END"] and words[1:2] == [name]:
+                name = None
+    return sizes
+
+
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg",
+            "assign", "supply0", "supply1", "tri", "logic", "parameter"}
+
+
+def read_netlist(path):
+    """Return modules as {name: {"ports": [(dir, name, width)], "insts": [(master, inst)]}}."""
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    modules = {}
+    for match in re.finditer(r"\bmodule\s+(\S+?)\s*[(;#](.*?)\bendmodule\b", text, re.S):
+        name, body = match.group(1), match.group(2)
+        ports, insts = [], []
+        for statement in body.split(";"):
+            statement = statement.strip()
+            words = statement.split()
+            if not words:
+                continue
+            if words[0] in ("input", "output", "inout"):
+                bus = re.search(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]", statement)
+                width = abs(int(bus.group(1)) - int(bus.group(2))) + 1 if bus else 1
+                rest = statement[bus.end():] if bus else statement.split(None, 1)[1]
+                for port in rest.replace("wire", " ").replace("logic", " ").split(","):
+                    port = port.strip()
+                    if port:
+                        ports.append((words[0], port, width))
+                continue
+            if words[0] in KEYWORDS:
+                continue
+            inst = re.match(r"([A-Za-z_][\w$]*)\s*(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(",
+                            statement, re.S)
+            if inst:
+                insts.append((inst.group(1), inst.group(2).lstrip("\\")))
+        modules[name] = {"ports": ports, "insts": insts}
+    return modules
+
+
+def flatten(modules, top, prefix=""):
+    for master, inst in modules[top]["insts"]:
+        if master in modules:
+            yield from flatten(modules, master, prefix + inst + "/")
+        else:
+            yield master, prefix + inst
+
+
+def threshold_flavours(masters):
+    """ASAP7_USE_VT for the flavours in use, RVT first so that taps and fill are RVT."""
+    found = {m.rpartition("_ASAP7_75t_")[2] for m in masters if "_ASAP7_75t_" in m}
+    order = [("R", "RVT"), ("L", "LVT"), ("SL", "SLVT")]
+    return ["RVT"] + [name for tag, name in order[1:] if tag in found]
+
+
+def cell_area(masters, sizes, hard_masters):
+    """Standard-cell area with every flop counted as its scan twin, and macro area."""
+    cells = macros = 0.0
+    missing = set()
+    for master in masters:
+        if master in hard_masters:
+            width, height = sizes[master]
+            macros += width * height
+            continue
+        base, _, corner = master.partition("_ASAP7_75t_")
+        if base in SCAN_TWINS:
+            master = f"{SCAN_TWINS[base]}_ASAP7_75t_{corner}"
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        cells += width * height
+    return cells, macros, missing
+
+
+def tap_area(width, height, sizes, segments_per_row):
+    tap_width, tap_height = sizes.get("TAPCELL_ASAP7_75t_R", (0.108, 0.27))
+    rows = height / ROW_HEIGHT
+    per_row = width / (2 * TAP_DISTANCE) + 2 * segments_per_row
+    return rows * per_row * tap_width * tap_height
+
+
+# Tcl writing
+
+MACRO_PROCS = """\
+proc macros_by_count {master count} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      dict lappend groups [regsub -all {[0-9]+} [$inst getName] #] [$inst getName]
+    }
+  }
+  set found {}
+  dict for {key names} $groups {
+    if {[llength $names] == $count} {
+      lappend found [lsort -dictionary $names]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: one group of $count $master expected, found [dict keys $groups]"
+  }
+  return [lindex $found 0]
+}
+
+proc place_stack {names x y0 pitch orient} {
+  set y $y0
+  foreach name $names {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    set y [expr {$y + $pitch}]
+  }
+}
+"""
+
+
+def write_pins_tcl(path, pins):
+    lines = ["# Pin positions written by floorplan.py", ""]
+    for name, layer, x, y in pins:
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
+                     f"-location {{{x:.3f} {y:.3f}}} -force_to_die_boundary")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def track_slots(layer, low, high, every):
+    offset, pitch = TRACKS[layer]
+    first = math.ceil((low - offset) / pitch)
+    last = math.floor((high - offset) / pitch)
+    return [round(offset + pitch * t, 4) for t in range(first, last + 1, every)]
+
+
+def spread(slots, count):
+    if count > len(slots):
+        raise SystemExit(f"floorplan: {count} pins do not fit in {len(slots)} slots")
+    if count == 0:
+        return []
+    step = len(slots) / count
+    return [slots[int(step * i + step / 2)] for i in range(count)]
+
+
+def bits(ports, name):
+    for direction, port, width in ports:
+        if port == name:
+            return [f"{name}[{i}]" for i in range(width)] if width > 1 else [name]
+    raise SystemExit(f"floorplan: port {name} not in the netlist")
+
+
+def matches(name, patterns):
+    return any(fnmatchcase(name, p) for p in patterns)
+
+
+# Slice
+
+# Memories are told apart by master and by how many of them share a name once
+# the indices are taken out, so no instance name is written here.
+SLICE_GROUPS = [
+    ("posterior", "fakeregfile_64x64", 8),
+    ("check", "fakeregfile_128x64", 12),
+    ("varstore", "fakeregfile_64x64", 9),
+    ("prior_low", "fakeram7_64x256", 1),
+    ("prior_high", "fakeram7_128x64", 1),
+    ("schedule", "fakeram7_256x32", 1),
+]
+
+
+def slice_floorplan(args):
+    platform = Path(args.platform)
+    lefs = sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_*.lef"))
+    hard = {group[1] for group in SLICE_GROUPS}
+    lefs += [platform / "lef" / f"{master}.lef" for master in sorted(hard)]
+    sizes = read_lef_sizes(lefs)
+
+    modules = read_netlist(args.netlist)
+    if args.top not in modules:
+        raise SystemExit(f"floorplan: module {args.top} not in {args.netlist}")
+    masters = [master for master, _ in flatten(modules, args.top)]
+    cells, macros, missing = cell_area(masters, sizes, hard)
+    if missing:
+        raise SystemExit(f"floorplan: no LEF size for {sorted(missing)[:5]}")
+    counts = {m: masters.count(m) for m in hard}
+    expected = {}
+    for _, master, count in SLICE_GROUPS:
+        expected[master] = expected.get(master, 0) + count
+    if counts != expected:
+        raise SystemExit(f"floorplan: macros {counts}, plan {expected}")
+
+    rf_width, rf64_height = sizes["fakeregfile_64x64"]
+    rf128_height = sizes["fakeregfile_128x64"][1]
+    prior_low = sizes["fakeram7_64x256"]
+    prior_high = sizes["fakeram7_128x64"]
+    schedule = sizes["fakeram7_256x32"]
+
+    # column stacks set the height
+    posterior_height = 8 * rf64_height
+    check_height = 6 * rf128_height
+    varstore_height = 9 * rf64_height
+    stacks = {
+        "posterior and schedule": posterior_height + schedule[1],
+        "check banks and priors": check_height + prior_low[1] + prior_high[1],
+        "variable store": varstore_height,
+    }
+    core_height = snap_up(max(stacks.values()), 2 * ROW_HEIGHT)
+
+    # width from the area at the target utilization
+    core_width = 120.0
+    for _ in range(20):
+        taps = tap_area(core_width, core_height, sizes, 5)
+        core_width = snap_up((cells + macros + taps) / UTILIZATION / core_height, SITE_WIDTH)
+
+    # Slabs keep tapped rows of at least 14 um between the columns. The second
+    # is as narrow as the low prior, which spans both check banks, allows.
+    slab_min = snap_up(MIN_TAPPED_ROW + 2 * MACRO_ROWS_HALO, SITE_WIDTH)
+    slab2 = snap_up(max(slab_min, prior_low[0] - 2 * rf_width), SITE_WIDTH)
+    core_width = max(core_width, round(4 * rf_width + slab2 + 3 * slab_min, 4))
+    taps = tap_area(core_width, core_height, sizes, 5)
+    utilization = (cells + macros + taps) / (core_width * core_height)
+    rest = core_width - 4 * rf_width - slab2
+    slab1 = slab3 = round(math.floor(round(rest / 3 / SITE_WIDTH, 6)) * SITE_WIDTH, 4)
+    slab4 = round(rest - slab1 - slab3, 4)
+
+    # columns in data-flow order, west to east, in core coordinates
+    x_posterior = 0.0
+    x_check0 = round(x_posterior + rf_width + slab1, 4)
+    x_check1 = round(x_check0 + rf_width + slab2, 4)
+    x_varstore = round(x_check1 + rf_width + slab3, 4)
+    y_posterior = round(core_height - posterior_height, 4)
+    y_varstore = round((core_height - varstore_height) / 2, 4)
+    y_prior_low = round(check_height, 4)
+    y_prior_high = round(core_height - prior_high[1], 4)
+
+    die_width = round(core_width + 2 * MARGIN_X, 4)
+    die_height = round(core_height + 2 * MARGIN_Y, 4)
+    ox, oy = MARGIN_X, MARGIN_Y
+
+    placements = [
+        # group, x, y0, pitch, orientation, width, height
+        ("posterior", x_posterior, y_posterior, rf64_height, "MY", rf_width, posterior_height),
+        ("check0", x_check0, 0.0, rf128_height, "MY", rf_width, check_height),
+        ("check1", x_check1, 0.0, rf128_height, "MY", rf_width, check_height),
+        ("varstore", x_varstore, y_varstore, rf64_height, "MY", rf_width, varstore_height),
+        ("prior_low", x_check0, y_prior_low, 0.0, "R0") + prior_low,
+        ("prior_high", x_check0, y_prior_high, 0.0, "R0") + prior_high,
+        ("schedule", x_posterior, 0.0, 0.0, "MY") + schedule,
+    ]
+
+    # macro Tcl
+    tcl = ["# Slice macro placement written by floorplan.py", "", MACRO_PROCS]
+    groups = {g: (m, c) for g, m, c in SLICE_GROUPS}
+    tcl.append("set check [macros_by_count fakeregfile_128x64 12]")
+    tcl.append("")
+    for name, x, y0, pitch, orient, width, height in placements:
+        if name in ("check0", "check1"):
+            query = "[lrange $check 0 5]" if name == "check0" else "[lrange $check 6 11]"
+        else:
+            master, count = groups[name]
+            query = f"[macros_by_count {master} {count}]"
+        tcl.append(f"# {name}")
+        tcl.append(f"place_stack {query} {ox + x:.3f} {oy + y0:.3f} {pitch:.3f} {orient}")
+        tcl.append("")
+
+    tcl.append("# hold-buffer room on the pin edges")
+    for name, x, y0, pitch, orient, width, height in placements:
+        x0 = x + width if orient == "MY" else x - HOLD_STRIP
+        if x0 >= 0:
+            tcl.append(f"create_blockage -region {{{ox + x0:.3f} {oy + y0:.3f} "
+                       f"{ox + x0 + HOLD_STRIP:.3f} {oy + y0 + height:.3f}}} -soft")
+    Path(args.out, "macros.tcl").write_text("\n".join(tcl) + "\n")
+
+    # pins on the east edge: lane k beside posterior lane k
+    ports = modules[args.top]["ports"]
+    lane_pitch = posterior_height / LANES
+    lmin = bits(ports, "lmin_data")
+    gmin = bits(ports, "gmin_data")
+    hd = bits(ports, "hd_data")
+    pins = []
+    placed = set()
+    for lane in range(LANES):
+        low = oy + y_posterior + lane * lane_pitch + 0.1
+        high = low + lane_pitch - 0.2
+        outputs = lmin[lane * LMIN_BITS:(lane + 1) * LMIN_BITS] + [hd[lane]]
+        inputs = gmin[lane * GMIN_BITS:(lane + 1) * GMIN_BITS]
+        for name, y in zip(outputs, spread(track_slots("M4", low, high, 2), len(outputs))):
+            pins.append((name, "M4", die_width, y))
+        for name, y in zip(inputs, spread(track_slots("M6", low, high, 2), len(inputs))):
+            pins.append((name, "M6", die_width, y))
+        placed.update(outputs + inputs)
+    # scan chain i runs in the i-th horizontal stripe, so its pins sit at that height
+    used = {round(y, 3) for _, layer, _, y in pins if layer == "M4"}
+    free = [y for y in track_slots("M4", oy + 1.0, oy + core_height - 1.0, 2)
+            if all(abs(y - u) > 0.05 for u in used)]
+    scan_in, scan_out = bits(ports, "scan_in"), bits(ports, "scan_out")
+    chains = len(scan_in)
+    for chain in range(chains):
+        centre = oy + core_height * (chain + 0.5) / chains
+        for name, target in ((scan_in[chain], centre + 0.5), (scan_out[chain], centre - 0.5)):
+            y = min(free, key=lambda slot: abs(slot - target))
+            free.remove(y)
+            pins.append((name, "M4", die_width, y))
+            placed.add(name)
+
+    # the clock enters at mid-height, between lanes 31 and 32, for a balanced tree
+    middle = oy + y_posterior + LANES // 2 * lane_pitch
+    pins.append(("clk", "M4", die_width, min(track_slots("M4", middle - 0.1, middle + 0.1, 1),
+                                              key=lambda y: abs(y - middle))))
+    placed.add("clk")
+    others = []
+    for direction, port, width in ports:
+        if port in ("VDD", "VSS"):
+            continue
+        others += [b for b in bits(ports, port) if b not in placed]
+    band = (track_slots("M4", oy + 2.0, oy + y_posterior - 2.0, 2) +
+            track_slots("M4", oy + y_posterior + posterior_height + 2.0, oy + core_height - 2.0, 2))
+    band = [y for y in band if all(abs(y - u) > 0.05 for _, layer, _, u in pins if layer == "M4")]
+    for name, y in zip(others, spread(band, len(others))):
+        pins.append((name, "M4", die_width, y))
+    write_pins_tcl(Path(args.out, "pins.tcl"), pins)
+
+    # make variables
+    Path(args.out, "floorplan.mk").write_text(
+        "# Slice outline written by floorplan.py\n"
+        f"export ASAP7_USE_VT = {' '.join(threshold_flavours(masters))}\n"
+        f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n"
+        f"export CORE_AREA = {ox:.3f} {oy:.3f} {ox + core_width:.3f} {oy + core_height:.3f}\n")
+
+    settings = {
+        "design": args.top,
+        "die": [0.0, 0.0, die_width, die_height],
+        "core": [ox, oy, ox + core_width, oy + core_height],
+        "utilization_pct": round(100 * UTILIZATION, 1),
+        "estimated_utilization_pct": round(100 * utilization, 2),
+        "cell_area_um2": round(cells, 1),
+        "macro_area_um2": round(macros, 1),
+        "tap_area_um2": round(taps, 1),
+        "stacks_um": stacks,
+        "slabs_um": [slab1, slab2, slab3, slab4],
+        "routing_layers": ["M1", "M6"],
+        "pin_layers": ["M4", "M6"],
+        "pin_edge": "east",
+        "macros": [{"group": p[0], "x": round(ox + p[1], 4), "y": round(oy + p[2], 4),
+                    "orientation": p[4]} for p in placements],
+        "macro_orientation": {"fakeregfile_64x64": "MY", "fakeregfile_128x64": "MY",
+                              "fakeram7_256x32": "MY", "fakeram7_64x256": "R0",
+                              "fakeram7_128x64": "R0"},
+        "lanes": {"first_y": oy + y_posterior, "pitch": lane_pitch,
+                  "lmin_bits": LMIN_BITS, "gmin_bits": GMIN_BITS},
+    }
+    Path(args.out, "settings.json").write_text(json.dumps(settings, indent=2) + "\n")
+    print(f"slice core {core_width:.3f} x {core_height:.3f} um, die {die_width:.3f} x "
+          f"{die_height:.3f} um")
+    print(f"  cells {cells:.0f} um2 (flops as scan twins), macros {macros:.0f} um2, "
+          f"taps about {taps:.0f} um2, utilization {100 * utilization:.1f}%")
+    print(f"  slabs {slab1} {slab2} {slab3} {slab4} um; stacks " +
+          ", ".join(f"{k} {v:.1f}" for k, v in stacks.items()))
+
+
+# Decoder
+
+def decoder_floorplan(args):
+    platform = Path(args.platform)
+    slice_settings = json.loads(Path(args.slice_settings).read_text())
+    slice_width = slice_settings["die"][2]
+    slice_height = slice_settings["die"][3]
+    pll_width, pll_height = read_lef_sizes([args.pll_lef])["core_pll"]
+
+    modules = read_netlist(args.netlist)
+    if args.top not in modules:
+        raise SystemExit(f"floorplan: module {args.top} not in {args.netlist}")
+    ports = modules[args.top]["ports"]
+    sizes = read_lef_sizes(sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_*.lef")))
+    sizes["core_pll"] = (pll_width, pll_height)
+    sizes["qldpc_slice"] = (slice_width, slice_height)
+    masters = [m for m, _ in flatten(modules, args.top)]
+    cells, _, missing = cell_area(masters, sizes, {"core_pll", "qldpc_slice"})
+    if missing:
+        raise SystemExit(f"floorplan: no LEF size for {sorted(missing)[:5]}")
+    slice_count = masters.count("qldpc_slice")
+    if slice_count != 6:
+        raise SystemExit(f"floorplan: 6 slices expected, {slice_count} found")
+
+    # the spine alone holds the top's cells at 50%, whatever the strips take
+    rows_height = 3 * slice_height + 2 * CHANNEL
+    spine = max(SPINE_MIN, snap_up(cells / SPINE_UTILIZATION / rows_height, SITE_WIDTH))
+
+    width = snap_up(2 * CHANNEL + 2 * slice_width + 2 * CHANNEL + spine, SITE_WIDTH)
+    spine = round(width - 4 * CHANNEL - 2 * slice_width, 4)
+    height = snap_up(NORTH_STRIP + 3 * slice_height + 2 * CHANNEL + SOUTH_STRIP, 2 * ROW_HEIGHT)
+    die_width = round(width + 2 * MARGIN_X, 4)
+    die_height = round(height + 2 * MARGIN_Y, 4)
+    ox, oy = MARGIN_X, MARGIN_Y
+
+    x_west = ox + CHANNEL
+    x_east = round(ox + width - CHANNEL - slice_width, 4)
+    slices = []
+    for row in range(3):
+        y = round(oy + height - NORTH_STRIP - (row + 1) * slice_height - row * CHANNEL, 4)
+        slices.append((2 * row, x_west, y, "R0"))
+        slices.append((2 * row + 1, x_east, y, "MY"))
+
+    pll_x, pll_y = PLL_X, round(oy + height - pll_height, 4)
+    keepout = [pll_x - PLL_KEEPOUT, pll_y - PLL_KEEPOUT,
+               pll_x + pll_width + PLL_KEEPOUT, die_height]
+
+    tcl = ["# Decoder macro placement written by floorplan.py", "", """\
+proc instance_by_query {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: one $master matching $pattern expected, [llength $found] found"
+  }
+  return [lindex $found 0]
+}
+
+# Rows are cut back from a keep-out, or the taps would land inside it.
+proc cut_rows_under {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  lassign [lmap v [list $x0 $y0 $x1 $y1] {$block micronsToDbu $v}] bx0 by0 bx1 by1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $bx0 || [$box xMin] >= $bx1 || [$box yMax] <= $by0 || [$box yMin] >= $by1} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set pitch [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set end [$box xMax]
+    odb::dbRow_destroy $row
+    set west [expr {($bx0 - $origin_x) / $pitch}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west $pitch
+    }
+    set start [expr {$origin_x + (($bx1 - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+    set east [expr {($end - $start) / $pitch}]
+    if {$east > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $origin_y $orient HORIZONTAL $east $pitch
+    }
+  }
+}
+"""]
+    for index, x, y, orient in slices:
+        tcl.append(f"place_macro -macro_name [instance_by_query qldpc_slice {{*u_slice{index}}}] "
+                   f"-location {{{x:.3f} {y:.3f}}} -orientation {orient} -exact")
+    tcl.append("")
+    tcl.append("# PLL against the north edge, with its keep-out ring")
+    tcl.append(f"place_macro -macro_name [instance_by_query core_pll *] "
+               f"-location {{{pll_x:.3f} {pll_y:.3f}}} -orientation R0 -exact")
+    tcl.append(f"create_blockage -region {{{keepout[0]:.3f} {keepout[1]:.3f} "
+               f"{keepout[2]:.3f} {keepout[3]:.3f}}}")
+    tcl.append(f"cut_rows_under {keepout[0]:.3f} {keepout[1]:.3f} {keepout[2]:.3f} {keepout[3]:.3f}")
+    tcl.append("")
+    tcl.append("# no signal wire over the PLL and its ring")
+    tcl.append("set block [ord::get_db_block]")
+    tcl.append(f"foreach layer {{{' '.join(PLL_SIGNAL_KEEPOUT_LAYERS)}}} {{")
+    tcl.append("  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] " +
+               " ".join(f"[$block micronsToDbu {v:.3f}]" for v in keepout))
+    tcl.append("}")
+    Path(args.out, "macros.tcl").write_text("\n".join(tcl) + "\n")
+
+    # pins: north east of the PLL ring, south along the whole edge
+    names = []
+    for direction, port, width_bits in ports:
+        names += bits(ports, port)
+    north = [n for n in names if matches(n.split("[")[0], TOP_NORTH_PINS)]
+    south = [n for n in names if matches(n.split("[")[0], TOP_SOUTH_PINS)]
+    rest = [n for n in names if n not in north and n not in south]
+    if rest:
+        print(f"  {len(rest)} ports named in no side list go south: {rest[:4]}")
+    pins = []
+    slots = track_slots("M5", keepout[2] + 2.0, die_width - 10.0, 4)
+    for name, x in zip(north, spread(slots, len(north))):
+        pins.append((name, "M5", x, die_height))
+    slots = track_slots("M5", 10.0, die_width - 10.0, 4)
+    for name, x in zip(south + rest, spread(slots, len(south + rest))):
+        pins.append((name, "M5", x, 0.0))
+    write_pins_tcl(Path(args.out, "pins.tcl"), pins)
+
+    Path(args.out, "floorplan.mk").write_text(
+        "# Decoder outline written by floorplan.py\n"
+        f"export ASAP7_USE_VT = {' '.join(threshold_flavours(masters))}\n"
+        f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n"
+        f"export CORE_AREA = {ox:.3f} {oy:.3f} {ox + width:.3f} {oy + height:.3f}\n")
+
+    settings = {
+        "design": args.top,
+        "die": [0.0, 0.0, die_width, die_height],
+        "core": [ox, oy, ox + width, oy + height],
+        "spine_um": spine,
+        "top_cell_area_um2": round(cells, 1),
+        "routing_layers": ["M1", "M7"],
+        "pll": {"x": pll_x, "y": pll_y, "width": pll_width, "height": pll_height,
+                "keepout_um": PLL_KEEPOUT, "blockage": keepout},
+        "slices": [{"index": i, "x": x, "y": y, "orientation": o} for i, x, y, o in slices],
+        "pin_sides": {"north": TOP_NORTH_PINS, "south": TOP_SOUTH_PINS},
+    }
+    Path(args.out, "settings.json").write_text(json.dumps(settings, indent=2) + "\n")
+    print(f"decoder core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
+          f"spine {spine:.3f} um, slice {slice_width:.3f} x {slice_height:.3f} um")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=["slice", "decoder"])
+    parser.add_argument("--netlist")
+    parser.add_argument("--top")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--slice-settings")
+    parser.add_argument("--pll-lef")
+    args = parser.parse_args()
+    Path(args.out).mkdir(parents=True, exist_ok=True)
+    if args.level == "slice":
+        args.top = args.top or "qldpc_slice"
+        if not args.netlist:
+            parser.error("slice needs --netlist")
+        slice_floorplan(args)
+    else:
+        args.top = args.top or "qldpc_decoder"
+        if not (args.netlist and args.slice_settings and args.pll_lef):
+            parser.error("decoder needs --netlist, --slice-settings and --pll-lef")
+        decoder_floorplan(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,103 @@
+Layout runs
+===========
+
+Each run below was made with ``make -C flow place-slice`` or
+``place-decoder`` at the state of ``flow/`` named in its record. Timing is
+read after placement at the slow corner (SS, 0.63 V, 100 C) with the
+project's SDC in func mode and ideal clocks, and again after a global route
+(in brackets). Slack is the worst over all path groups, in ps. Overflow is
+the global router's total at a routing adjustment of 0.3 on every layer,
+which it reports against the reduced capacity. Instances include taps,
+memories and slices, and area is the placed design area with its
+utilization. A dash marks a figure that was not kept.
+
+=============  =======  =====================  ================  ===================  =====  ========  =========  ==============
+run            level    stage reached          WNS               TNS                  hold   overflow  instances  area (um2)
+=============  =======  =====================  ================  ===================  =====  ========  =========  ==============
+slice-0        slice    legalization failed    --                --                   --     --        34,242     --
+slice-1        slice    placed                 -90.5 (-405.6)    -91 (-3,538)         34.2   9,392     70,442     --
+slice-2        slice    placed                 -154.4 (-144.9)   -729 (-1,589)        8.8    9,683     70,547     --
+slice-3        slice    placed                 -55.0 (-277.5)    -173 (-1,860)        -9.5   9,349     70,515     --
+slice-4        slice    placed                 -22.8 (-58.4)     -64 (-1,133)         -9.1   9,946     70,595     20,844 (63%)
+slice-5        slice    placed                 -74.5 (-363.4)    -1,165 (-30,622)     -9.1   23,303    70,526     20,848 (63%)
+slice-6        slice    placed                 -33.4 (-315.7)    -161 (-3,498)        -9.5   9,908     70,621     20,843 (63%)
+slice-7        slice    placed                 -9.7 (-207.9)     -44 (-2,384)         -11.0  9,047     70,606     20,843 (63%)
+slice-8        slice    placed                 -27.4 (-81.5)     -132 (-1,047)        -9.5   9,938     70,690     20,846 (63%)
+slice-9        slice    placed                 -25.1 (-246.1)    -92 (-2,393)         -8.9   10,824    70,689     20,846 (63%)
+slice-10       slice    placed                 -47.6 (-131.4)    -1,143 (-3,371)      -9.5   11,517    71,024     20,878 (63%)
+decoder-1      decoder  power grid failed      --                --                   --     --        --         --
+decoder-2      decoder  placed                 -298.0 (-289.8)   -231,626 (-152,919)  56.2   256       123,201    --
+decoder-3      decoder  placed                 -261.5 (-257.7)   -84,670 (-68,473)    60.3   256       122,368    220,173 (65%)
+decoder-4      decoder  placed                 -306.8 (-279.8)   -77,722 (-58,815)    55.5   --        123,366    --
+decoder-5      decoder  placed                 -697.5 (-581.2)   -91,182 (-148,702)   16.0   --        121,269    --
+decoder-6      decoder  placed                 -278.9 (-225.7)   -77,286 (-107,380)   16.0   --        121,311    --
+decoder-7      decoder  placed                 -1,465 (-2,418)   -142,396 (-162,950)  26.3   --        125,295    --
+decoder-8      decoder  placed                 -553.1 (-494.1)   -74,714 (-56,623)    19.7   42,498    127,320    220,885 (65%)
+decoder-9      decoder  placed                 -348.1 (-276.8)   -126,231 (-101,200)  34.2   329       119,713    220,367 (65%)
+decoder-10     decoder  placed                 -278.9 (-225.7)   -77,286 (-107,380)   16.0   400       121,311    220,461 (65%)
+decoder-11     decoder  placed                 -352.4 (-275.0)   -169,384 (-156,073)  14.9   794       127,105    221,004 (65%)
+decoder-12     decoder  placed                 -302.5 (-288.8)   -133,105 (-129,604)  17.5   453       127,838    221,060 (65%)
+=============  =======  =====================  ================  ===================  =====  ========  =========  ==============
+
+The runs differed as follows.
+
+===========  ==================================================================
+run          change
+===========  ==================================================================
+slice-0      generated stand-in netlist of the slice's ports and memories, before
+             synthesis had delivered (``slice-0.rst``)
+slice-1      first synthesized slice, with a clock-only SDC, since
+             ``constraints/slice.sdc`` had not landed yet
+slice-2      the project's SDC, worst paths from chain ends to ``scan_out``
+slice-3      scan pins at the height of their chains, chains looped back to the
+             pin edge (``slice-3.rst``)
+slice-4      new slice netlist, read by ``floorplan.py`` only (``slice-10.rst``)
+slice-5      outline set by the variable store, 130.3 x 252.2 um
+             (``slice-5.rst``)
+slice-6      back to the 270 um outline, control pins from 1 um above the core
+             edge
+slice-7      control pins from 2 um and clear of the scan pins, run twice with
+             identical results
+slice-8      shared scan procedures, newer netlist again read by
+             ``floorplan.py`` only
+slice-9      M5 straps at 1.8 um over the memories (``slice-9.rst``)
+slice-10     the current netlist really placed, picture in
+             ``pictures/slice-10.png``
+decoder-1    first decoder run, stopped in the power grid (``decoder-1.rst``)
+decoder-2    flops swapped to their scan twins but not stitched, views of slice-3
+decoder-3    new decoder netlist, views of slice-4
+decoder-4    newer decoder netlist, views of slice-7
+decoder-5    chains stitched, views of slice-8 as up to decoder-10
+             (``decoder-6.rst``)
+decoder-6    core chains from the north edge to the south edge
+decoder-7    AXI, load FIFO, clocking and syndrome buffer fenced into the north
+             strip (``decoder-8.rst``)
+decoder-8    AXI, load FIFO and clocking fenced
+decoder-9    an empty fence
+decoder-10   fence taken out again, same result as decoder-6
+decoder-11   views of slice-9
+decoder-12   views of slice-10, current decoder netlist, picture in
+             ``pictures/decoder-12.png``
+===========  ==================================================================
+
+The slice's overflow is nearly all horizontal and on M6, over check bank 1
+(x = 50 to 70 um) and the variable store (x = 90 to 100 um), where M6 is the
+only horizontal layer that crosses the regfiles. The worst gcell edges carry
+7 to 9 wires where 6 are allowed, so M6 there runs at 80 to 95% of its free
+tracks, against the plan's 60%. The router still finds free tracks for
+every edge, so detailed routing may close, but the crossings are the slice's
+main layout risk.
+
+decoder-11 differs from decoder-10 only in the slice's views, yet its TNS
+doubled, with the worst path now from ``corr_ready``. The top's figures move
+this much with any small change, so they show where the long paths are
+rather than how close the top is.
+
+None of these runs went past placement, so nothing was read after a clock
+tree, hold repair or detailed routing. On the placed databases of slice-8
+and decoder-10 the power grid check finds every shape of VDD and VSS (and
+VDDA and VSSA at the top) connected. ``signoff run --early`` on slice-10's
+DEF passed everything it judges (lock, the tap rule, exceptions,
+constrained and sdc). On slice-8's DEF the same run had failed only the sdc
+items, for port budgets that ``signoff/slice.toml`` gave later. Nothing
+else of signoff was run, and the decoder was not run early.
