@@ -83,9 +83,10 @@ A column mapped to slice 6 or 7 (which do not exist) gives a beat of zeros.
 AXI4-Lite port
 --------------
 
-Addresses are byte addresses; the port ignores bits 1:0. It takes one write
-and one read at a time and accepts the next write once the previous response
-has been taken, in the same cycle at the earliest, so a master that keeps
+Addresses are byte addresses; the port ignores bits 1:0. Every AXI output
+comes from a flip-flop. The port takes writes and reads in order and answers
+each in the order taken; with ``bready`` (``rready``) held low it accepts up
+to three writes (two reads) before it stops taking more. A master that keeps
 ``bready`` high can write every cycle. Writes are applied in the order in
 which they are accepted. A read and a write that are accepted in the same
 cycle are independent; a read of a register that a write changes in the same

@@ -368,13 +368,28 @@ module qldpc_slice
   logic update_issue;
   logic update_last;
 
+  // Entries at the layer indices
+  // An index never reaches 3, which reads entry 2 here so that no read
+  // passes the end of the three entries.
+  logic [POS_BITS-1:0] await_position;
+  logic [5:0]          head_first;
+  logic [6:0]          head_size;
+  logic                head_result;
+  logic [6:0]          last_size;
+
+  assign await_position = layer_await[1] ? layer_position[2] : layer_await[0] ? layer_position[1] : layer_position[0];
+  assign head_first     = layer_head[1] ? layer_first[2] : layer_head[0] ? layer_first[1] : layer_first[0];
+  assign head_size      = layer_head[1] ? layer_size[2] : layer_head[0] ? layer_size[1] : layer_size[0];
+  assign head_result    = layer_head[1] ? layer_result[2] : layer_head[0] ? layer_result[1] : layer_result[0];
+  assign last_size      = layer_last[1] ? layer_size[2] : layer_last[0] ? layer_size[1] : layer_size[0];
+
   assign result_accept = running && gmin_valid_q && gmin_tag_q[TAG_BITS-1] == epoch;
   assign result_match  = result_accept && layer_awaiting != '0
-                         && layer_position[layer_await] == gmin_tag_q[POS_BITS-1:0];
+                         && await_position == gmin_tag_q[POS_BITS-1:0];
 
   // Slots are released a whole layer at a time, at its last update read,
   // because the update reads them in write-rank order and not in slot order.
-  assign ring_release = (update_issue && update_last) ? layer_size[layer_head] : '0;
+  assign ring_release = (update_issue && update_last) ? head_size : '0;
   assign ring_kept    = ring_used - ring_release;
 
   always_ff @(posedge clk) begin
@@ -393,7 +408,7 @@ module qldpc_slice
         layer_last                 <= layer_tail;
         layer_tail                 <= next_layer(layer_tail);
       end else if (edge_issue) begin
-        layer_size[layer_last] <= layer_size[layer_last] + 7'd1;
+        layer_size[layer_last] <= last_size + 7'd1;
       end
 
       if (result_match) begin
@@ -560,10 +575,10 @@ module qldpc_slice
   logic [RANK_BITS-1:0] u0_rank;
   table_entry_t         u0_entry;
 
-  assign update_start = !update_busy && !init_busy && layer_count != '0 && layer_result[layer_head];
+  assign update_start = !update_busy && !init_busy && layer_count != '0 && head_result;
   assign update_issue = update_start || update_busy;
-  assign update_last  = update_busy ? update_remaining == '0 : layer_size[layer_head] == 7'd1;
-  assign u0_index     = update_busy ? update_index : layer_first[layer_head];
+  assign update_last  = update_busy ? update_remaining == '0 : head_size == 7'd1;
+  assign u0_index     = update_busy ? update_index : head_first;
   assign u0_rank      = update_busy ? update_rank : '0;
   assign u0_entry     = edge_table[u0_index];
 
@@ -583,7 +598,7 @@ module qldpc_slice
     if (update_issue) begin
       update_index     <= u0_index + 6'd1;
       update_rank      <= u0_rank + 6'd1;
-      update_remaining <= update_busy ? update_remaining - 6'd1 : 6'(layer_size[layer_head] - 7'd2);
+      update_remaining <= update_busy ? update_remaining - 6'd1 : 6'(head_size - 7'd2);
     end
   end
 

@@ -60,6 +60,14 @@ module qldpc_slice_message
     assign entry[index] = value;
   end
 
+  // Entries read at U1 and U2
+  // Index 3 never occurs and reads entry 2, so no read passes the end.
+  logic [ENTRY_BITS*LANES-1:0] u1_result;
+  logic [ENTRY_BITS*LANES-1:0] u2_result;
+
+  assign u1_result = u1_entry[1] ? entry[2] : u1_entry[0] ? entry[1] : entry[0];
+  assign u2_result = u2_entry[1] ? entry[2] : u2_entry[0] ? entry[1] : entry[0];
+
   logic [LANES-1:0] u4_flip;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -68,8 +76,8 @@ module qldpc_slice_message
     logic [RANK_BITS-1:0]  u1_min1_rank;
     logic                  u2_own_min1;
 
-    assign u1_own       = entry[u1_entry][lane*ENTRY_BITS + 16];
-    assign u1_min1_rank = entry[u1_entry][lane*ENTRY_BITS + 10 +: RANK_BITS];
+    assign u1_own       = u1_result[lane*ENTRY_BITS + 16];
+    assign u1_min1_rank = u1_result[lane*ENTRY_BITS + 10 +: RANK_BITS];
 
     always_ff @(posedge clk)
       u2_own_min1 <= u1_own && u1_min1_rank == u1_rank;
@@ -83,8 +91,8 @@ module qldpc_slice_message
     logic                  sign;
     logic [MSG_BITS-1:0]   r_new;
 
-    assign u2_magnitudes      = entry[u2_entry][lane*ENTRY_BITS +: 2*MAG_BITS];
-    assign u2_sign            = entry[u2_entry][lane*ENTRY_BITS + 17];
+    assign u2_magnitudes      = u2_result[lane*ENTRY_BITS +: 2*MAG_BITS];
+    assign u2_sign            = u2_result[lane*ENTRY_BITS + 17];
     assign {hard_decision, q} = variable[lane*(POST_BITS+1) +: POST_BITS+1];
     assign magnitude          = u2_own_min1 ? u2_magnitudes[9:5] : u2_magnitudes[4:0];
     assign sign               = u2_sign ^ q[POST_BITS-1];

@@ -165,7 +165,12 @@ module qldpc_spine_merge
   logic [POS_BITS-1:0] order_row;
 
   assign middle_position = capture_tag[2][POS_BITS-1:0];
-  assign order_row = middle_position < POS_BITS'(LAYERS) ? layer_order[middle_position*POS_BITS +: POS_BITS] : '1;
+
+  always_comb begin
+    order_row = {POS_BITS{middle_position >= POS_BITS'(LAYERS)}};
+    for (int p = 0; p < LAYERS; p++)
+      order_row |= layer_order[p*POS_BITS +: POS_BITS] & {POS_BITS{middle_position == POS_BITS'(p)}};
+  end
 
   always_ff @(posedge clk) begin
     if (row_fire[1]) begin

@@ -48,6 +48,13 @@ module qldpc_spine_readout
     end
   end
 
+  // Map lookup, slice 7 past the last column
+  function automatic logic [2:0] mapped_slice(input logic [8:0] column);
+    mapped_slice = {3{column >= 9'(MAX_COLUMNS)}};
+    for (int c = 0; c < MAX_COLUMNS; c++)
+      mapped_slice |= column_map[c] & {3{column == 9'(c)}};
+  endfunction
+
   // Column fetch
   logic       active;
   logic [8:0] next_column;
@@ -92,13 +99,12 @@ module qldpc_spine_readout
       more_columns <= next_column + 9'd1 < columns;
     end
     if (fetch) begin
-      fetch_slice <= next_column < 9'(MAX_COLUMNS) ? column_map[next_column] : 3'd7;
+      fetch_slice <= mapped_slice(next_column);
     end
   end
 
   // Requests and credits
   logic [COUNT_BITS-1:0] in_flight;
-  logic [COUNT_BITS-1:0] stored;
   logic [COUNT_BITS-1:0] credits;
   logic                  room;
   logic                  pop;
@@ -170,25 +176,33 @@ module qldpc_spine_readout
   end
 
   // Credits count the queue entries that are neither stored nor in flight.
+  // An entry is returned a cycle after its pop, which keeps corr_ready off
+  // the counter and only ever undercounts the room.
+  logic popped;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      popped <= 1'b0;
       credits <= COUNT_BITS'(DEPTH);
-    end else if ((issue_request || issue_zero) && !pop) begin
-      credits <= credits - 1'b1;
-    end else if (pop && !(issue_request || issue_zero)) begin
-      credits <= credits + 1'b1;
+    end else begin
+      popped <= pop;
+      if ((issue_request || issue_zero) && !popped) begin
+        credits <= credits - 1'b1;
+      end else if (popped && !(issue_request || issue_zero)) begin
+        credits <= credits + 1'b1;
+      end
     end
   end
 
   // Correction queue
   logic [ENTRY_BITS-1:0]   queue [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   write_pointer;
+  logic [COUNT_BITS-1:0]   read_pointer;
   logic [ENTRY_BITS-1:0]   entry;
 
   assign write = answer || issue_zero;
   assign entry = {written + 1'b1 == columns, converged, iterations, answer_beat};
-  assign pop = stored != '0 && (!corr_valid || corr_ready);
+  assign pop = read_pointer != write_pointer && (!corr_valid || corr_ready);
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -200,7 +214,7 @@ module qldpc_spine_readout
 
   always_ff @(posedge clk) begin
     if (write) begin
-      queue[write_pointer] <= entry;
+      queue[write_pointer[POINTER_BITS-1:0]] <= entry;
     end
   end
 
@@ -208,7 +222,6 @@ module qldpc_spine_readout
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      stored <= '0;
       corr_valid <= 1'b0;
     end else begin
       if (write) begin
@@ -216,11 +229,6 @@ module qldpc_spine_readout
       end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
-      end
-      if (write && !pop) begin
-        stored <= stored + 1'b1;
-      end else if (pop && !write) begin
-        stored <= stored - 1'b1;
       end
       if (pop) begin
         corr_valid <= 1'b1;
@@ -237,13 +245,13 @@ module qldpc_spine_readout
       corr_converged <= 1'b0;
       corr_iterations <= '0;
     end else if (pop) begin
-      {corr_last, corr_converged, corr_iterations} <= queue[read_pointer][LANES +: 10];
+      {corr_last, corr_converged, corr_iterations} <= queue[read_pointer[POINTER_BITS-1:0]][LANES +: 10];
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      corr_data <= queue[read_pointer][LANES-1:0];
+      corr_data <= queue[read_pointer[POINTER_BITS-1:0]][LANES-1:0];
     end
   end
 

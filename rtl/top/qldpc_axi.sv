@@ -1,8 +1,10 @@
 // AXI4-Lite port: registers, aperture decode and the settings resend.
 // Settings and aperture writes go into the load FIFO as words of kind,
-// address and data. A write that cannot finish at once waits in a held slot
-// with its response. Each time the FIFO opens, every setting is pushed again
-// from the registers, followed by a marker, before aperture writes are taken.
+// address and data. A write is answered once its word sits in a one-word
+// posted register, which pushes it to the FIFO in a later cycle, and a write
+// that cannot finish at once waits in the channel registers. Each time the
+// FIFO opens, every setting is pushed again from the registers, followed by
+// a marker, before aperture writes are taken.
 module qldpc_axi
   import qldpc_pkg::*;
 #(
@@ -95,10 +97,15 @@ module qldpc_axi
 
   assign loads_open = load_open && settings_sent && !load_hold;
 
-  // Write slot
-  logic                      write_ready;
-  logic                      write_accept;
-  logic                      held;
+  // Write channels
+  // The ready outputs come from registers, so each channel keeps what it
+  // took until the other half of the write has arrived and the write is done.
+  logic                      address_take;
+  logic                      data_take;
+  logic                      address_held;
+  logic                      data_held;
+  logic                      address_waits;
+  logic                      data_waits;
   logic [WORD_ADDR_BITS-1:0] held_address;
   logic [31:0]               held_data;
   logic [3:0]                held_strobe;
@@ -107,15 +114,12 @@ module qldpc_axi
   logic [31:0]               write_data;
   logic [3:0]                write_strobe;
 
-  assign write_ready = !rst && !held && (!s_axi_bvalid || s_axi_bready);
-  assign s_axi_awready = write_ready && s_axi_awvalid && s_axi_wvalid;
-  assign s_axi_wready = s_axi_awready;
-  assign write_accept = s_axi_awready;
-
-  assign write_active = write_accept || held;
-  assign write_address = held ? held_address : s_axi_awaddr[AXI_ADDR_BITS-1:2];
-  assign write_data = held ? held_data : s_axi_wdata;
-  assign write_strobe = held ? held_strobe : s_axi_wstrb;
+  assign address_take = s_axi_awvalid && s_axi_awready;
+  assign data_take = s_axi_wvalid && s_axi_wready;
+  assign write_active = (address_held || address_take) && (data_held || data_take);
+  assign write_address = address_held ? held_address : s_axi_awaddr[AXI_ADDR_BITS-1:2];
+  assign write_data = data_held ? held_data : s_axi_wdata;
+  assign write_strobe = data_held ? held_strobe : s_axi_wstrb;
 
   // Write decode
   logic                is_control;
@@ -151,6 +155,24 @@ module qldpc_axi
                  && (write_address[10] ? write_address[9:0] <= 10'd256
                                        : write_address[3:0] < 4'd10);
 
+  // Layer order lookups, zero above position 23
+  logic [POS_BITS-1:0] read_position;
+  logic [POS_BITS-1:0] resend_position;
+  logic [POS_BITS-1:0] write_layer;
+  logic [POS_BITS-1:0] read_layer;
+  logic [POS_BITS-1:0] resend_layer;
+
+  always_comb begin
+    write_layer = '0;
+    read_layer = '0;
+    resend_layer = '0;
+    for (int p = 0; p < LAYERS; p++) begin
+      write_layer |= layer_order[p] & {POS_BITS{write_position == POS_BITS'(p)}};
+      read_layer |= layer_order[p] & {POS_BITS{read_position == POS_BITS'(p)}};
+      resend_layer |= layer_order[p] & {POS_BITS{resend_position == POS_BITS'(p)}};
+    end
+  end
+
   // New register values, merged by strobe and clamped
   logic       new_enable;
   logic [7:0] new_iter_limit;
@@ -169,7 +191,7 @@ module qldpc_axi
   assign new_columns = merged_columns == 9'd0 ? 9'd1
                      : merged_columns > 9'(MAX_COLUMNS) ? 9'(MAX_COLUMNS)
                      : merged_columns;
-  assign new_layer = write_strobe[0] ? write_data[POS_BITS-1:0] : layer_order[write_position];
+  assign new_layer = write_strobe[0] ? write_data[POS_BITS-1:0] : write_layer;
   assign new_fbdiv = write_strobe[0] ? write_data[7:0] : pll_fbdiv;
   assign new_refdiv = write_strobe[1] ? write_data[11:8] : pll_refdiv;
 
@@ -187,24 +209,37 @@ module qldpc_axi
       setting_value[POS_BITS-1:0] = new_layer;
   end
 
+  // Posted load word
+  logic                 posted;
+  logic [WORD_BITS-1:0] posted_word;
+  logic                 posted_push;
+  logic                 post_room;
+
+  assign posted_push = posted && load_open && !load_full;
+  assign post_room = !posted || posted_push;
+
   // Write outcome
   // A settings write waits while the resend runs, so the resend never
   // carries a value older than one already answered. While the FIFO is
   // closed the write only changes the register, and the next resend takes
   // the value along.
-  logic write_done;
-  logic write_push;
-  logic write_error;
+  logic       write_done;
+  logic       write_post;
+  logic       write_error;
+  logic [1:0] response_count;
+  logic       response_room;
+
+  assign response_room = response_count != 2'd2;
 
   always_comb begin
     write_done = 1'b0;
-    write_push = 1'b0;
+    write_post = 1'b0;
     write_error = 1'b0;
-    if (write_active) begin
+    if (write_active && response_room) begin
       if (is_setting) begin
         if (loads_open) begin
-          write_push = !load_full;
-          write_done = !load_full;
+          write_post = post_room;
+          write_done = post_room;
         end else begin
           write_done = !load_open || load_hold;
         end
@@ -213,8 +248,8 @@ module qldpc_axi
           write_error = 1'b1;
           write_done = 1'b1;
         end else begin
-          write_push = !load_full;
-          write_done = !load_full;
+          write_post = post_room;
+          write_done = post_room;
         end
       end else begin
         write_error = !is_status && !is_pll_config;
@@ -223,31 +258,57 @@ module qldpc_axi
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      held <= 1'b0;
-    else
-      held <= write_active && !write_done;
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_accept) begin
-      held_address <= write_address;
-      held_data <= write_data;
-      held_strobe <= write_strobe;
-    end
-  end
+  assign address_waits = (address_held || address_take) && !write_done;
+  assign data_waits = (data_held || data_take) && !write_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+    end else begin
+      address_held <= address_waits;
+      data_held <= data_waits;
+      s_axi_awready <= !address_waits;
+      s_axi_wready <= !data_waits;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_take)
+      held_address <= s_axi_awaddr[AXI_ADDR_BITS-1:2];
+    if (data_take) begin
+      held_data <= s_axi_wdata;
+      held_strobe <= s_axi_wstrb;
+    end
+  end
+
+  // Write responses
+  // A second entry behind bvalid lets a write finish while the previous
+  // response still waits for bready.
+  logic       response_take;
+  logic [1:0] response;
+  logic [1:0] spare_response;
+
+  assign response_take = s_axi_bvalid && s_axi_bready;
+  assign response = write_error ? SLVERR : OKAY;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_count <= '0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
-    end else if (write_done) begin
-      s_axi_bvalid <= 1'b1;
-      s_axi_bresp <= write_error ? SLVERR : OKAY;
-    end else if (s_axi_bready) begin
-      s_axi_bvalid <= 1'b0;
+    end else begin
+      response_count <= response_count + 2'(write_done) - 2'(response_take);
+      s_axi_bvalid <= response_count + 2'(write_done) - 2'(response_take) != 2'd0;
+      if (response_take && response_count == 2'd2)
+        s_axi_bresp <= spare_response;
+      else if (write_done && (!s_axi_bvalid || response_take))
+        s_axi_bresp <= response;
     end
+    if (write_done && s_axi_bvalid && !response_take)
+      spare_response <= response;
   end
 
   // Register updates
@@ -279,7 +340,6 @@ module qldpc_axi
   // Settings resend
   logic [4:0]           resend_index;
   logic                 resend_push;
-  logic [POS_BITS-1:0]  resend_position;
   logic [WORD_BITS-1:0] resend_word;
 
   assign resend_push = load_open && !settings_sent && !load_full;
@@ -315,12 +375,14 @@ module qldpc_axi
         resend_word[WORD_BITS-1 -: 2] = KIND_MARKER;
       default: begin
         resend_word[45:32] = 14'(ADDR_LAYER_ORDER) | 14'(resend_position);
-        resend_word[POS_BITS-1:0] = layer_order[resend_position];
+        resend_word[POS_BITS-1:0] = resend_layer;
       end
     endcase
   end
 
   // Push to the load FIFO
+  // A posted word that the FIFO has not taken when it closes was answered
+  // before the reset, so it is dropped with the FIFO's contents.
   logic [1:0]           write_kind;
   logic [WORD_BITS-1:0] write_word;
 
@@ -329,17 +391,29 @@ module qldpc_axi
                     : KIND_SLICE;
   assign write_word = {write_kind, write_address[13:0], is_setting ? setting_value : write_data};
 
-  assign load_push = resend_push || write_push;
-  assign load_word = resend_push ? resend_word : write_word;
+  always_ff @(posedge clk) begin
+    if (rst || !load_open)
+      posted <= 1'b0;
+    else if (write_post)
+      posted <= 1'b1;
+    else if (posted_push)
+      posted <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_post)
+      posted_word <= write_word;
+  end
+
+  assign load_push = resend_push || posted_push;
+  assign load_word = resend_push ? resend_word : posted_word;
 
   // Reads
   logic                      read_accept;
   logic [WORD_ADDR_BITS-1:0] read_address;
-  logic [POS_BITS-1:0]       read_position;
   logic [31:0]               read_value;
   logic                      read_error;
 
-  assign s_axi_arready = !rst && (!s_axi_rvalid || s_axi_rready);
   assign read_accept = s_axi_arvalid && s_axi_arready;
   assign read_address = s_axi_araddr[AXI_ADDR_BITS-1:2];
   assign read_position = read_address[POS_BITS-1:0];
@@ -354,28 +428,43 @@ module qldpc_axi
     else if (read_address == ADDR_COLUMNS)
       read_value[8:0] = columns;
     else if (read_address == ADDR_STATUS)
-      read_value[2:0] = {load_pending, loads_open, lock_seen};
+      read_value[2:0] = {load_pending || posted, loads_open, lock_seen};
     else if (read_address == ADDR_PLL_CONFIG)
       read_value[11:0] = {pll_refdiv, pll_fbdiv};
     else if (read_address[WORD_ADDR_BITS-1:POS_BITS] == ADDR_LAYER_ORDER[WORD_ADDR_BITS-1:POS_BITS]
              && read_position < 5'(LAYERS))
-      read_value[POS_BITS-1:0] = layer_order[read_position];
+      read_value[POS_BITS-1:0] = read_layer;
     else
       read_error = 1'b1;
   end
 
+  // Read responses, with a second entry behind rvalid as for writes
+  logic [1:0]  read_count;
+  logic        read_take;
+  logic [33:0] read_response;
+  logic [33:0] spare_read;
+
+  assign read_take = s_axi_rvalid && s_axi_rready;
+  assign read_response = {read_error ? SLVERR : OKAY, read_value};
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      read_count <= '0;
+      s_axi_arready <= 1'b0;
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
       s_axi_rresp <= OKAY;
-    end else if (read_accept) begin
-      s_axi_rvalid <= 1'b1;
-      s_axi_rdata <= read_value;
-      s_axi_rresp <= read_error ? SLVERR : OKAY;
-    end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
+    end else begin
+      read_count <= read_count + 2'(read_accept) - 2'(read_take);
+      s_axi_arready <= read_count + 2'(read_accept) - 2'(read_take) != 2'd2;
+      s_axi_rvalid <= read_count + 2'(read_accept) - 2'(read_take) != 2'd0;
+      if (read_take && read_count == 2'd2)
+        {s_axi_rresp, s_axi_rdata} <= spare_read;
+      else if (read_accept && (!s_axi_rvalid || read_take))
+        {s_axi_rresp, s_axi_rdata} <= read_response;
     end
+    if (read_accept && s_axi_rvalid && !read_take)
+      spare_read <= read_response;
   end
 
 endmodule
