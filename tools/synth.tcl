@@ -1,6 +1,6 @@
 # Synthesis of one level at the slow corner
 
-set args [dict merge {-blackboxes {} -mode func -threads 8 -effort medium -stages {}} $argv]
+set args [dict merge {-blackboxes {} -mode func -threads 8 -effort medium -stages {} -late_derate 1.10} $argv]
 dict for {key value} $args { set [string range $key 1 end] $value }
 file mkdir $reports [file dirname $out]
 
@@ -52,7 +52,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesis aims 5% beyond the layout's late derate, which leaves room for
 # what placement and the clock tree lose.
-set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -cell_delay $late_derate
 
 # Inner stages guide the equivalence check and leave the netlist unchanged
 set synthesize_options [list -effort $effort]
