@@ -166,6 +166,11 @@ set_output_delay {*}$axi_outside -min 0 $axi_scan_outputs
 if {$scan_en_free} {
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   set_multicycle_path -hold 3 -from [get_ports scan_en]
+
+  # scan_en also reaches the AXI domain's scan flops and clock gates, where
+  # the core-to-AXI crossing bound below would otherwise take it for func
+  # data. It gets four AXI cycles there, as it does in the core domain.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks axi_clk] [expr {4 * $axi_period}]
 }
 
 # Resets

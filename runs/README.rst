@@ -37,6 +37,9 @@ decoder-9      decoder  placed                 -348.1 (-276.8)   -126,231 (-101,
 decoder-10     decoder  placed                 -278.9 (-225.7)   -77,286 (-107,380)   16.0   400       121,311    220,461 (65%)
 decoder-11     decoder  placed                 -352.4 (-275.0)   -169,384 (-156,073)  14.9   794       127,105    221,004 (65%)
 decoder-12     decoder  placed                 -302.5 (-288.8)   -133,105 (-129,604)  17.5   453       127,838    221,060 (65%)
+decoder-13     decoder  placed                 -248.4 (-240.5)   -132,911 (-123,390)  29.0   697       123,540    220,678 (65%)
+decoder-14     decoder  placed                 -372.1 (-261.5)   -69,797 (-63,221)    16.7   917       123,338    220,669 (65%)
+decoder-15     decoder  placed                 -203.8 (-278.3)   -70,793 (-50,728)    17.0   742       122,242    220,618 (65%)
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -78,6 +81,12 @@ decoder-10   fence taken out again, same result as decoder-6
 decoder-11   views of slice-9
 decoder-12   views of slice-10, current decoder netlist, picture in
              ``pictures/decoder-12.png``
+decoder-13   registered AXI outputs and correction credits, views of slice-10
+             as up to decoder-15 (``decoder-13.rst``)
+decoder-14   syndrome input register, correction output stage, registered
+             iteration limit
+decoder-15   capture into an empty C1 register only, picture in
+             ``pictures/decoder-15.png``
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, over check bank 1

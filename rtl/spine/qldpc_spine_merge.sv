@@ -85,11 +85,15 @@ module qldpc_spine_merge
                       && capture_tag[2*row] == capture_tag[2*row+1]
                       && row_free[row] && !clear;
     end
+    // A capture waits for an empty C1 register rather than one that empties
+    // in the same cycle. That keeps the capture and lmin_ready beside their
+    // slice instead of behind the centre's handshake, at the cost of a cycle
+    // only for a slice that is already ahead of its row partner.
     for (int slice = 0; slice < SLICES; slice++) begin
       capture[slice] = lmin_valid[slice]
                        && port_tag[slice][EPOCH] == epoch
                        && !(capture_seen[slice] && port_tag[slice] == capture_tag[slice])
-                       && (!capture_live[slice] || row_fire[slice/2])
+                       && !capture_live[slice]
                        && !clear;
     end
   end

@@ -202,7 +202,6 @@ module qldpc_spine_readout
 
   assign write = answer || issue_zero;
   assign entry = {written + 1'b1 == columns, converged, iterations, answer_beat};
-  assign pop = read_pointer != write_pointer && (!corr_valid || corr_ready);
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -218,11 +217,27 @@ module qldpc_spine_readout
     end
   end
 
+  // Output stage beside the pins
+  // The queue pops into the port register, or into a spare register while
+  // the sink holds corr_ready low. The pop depends only on the spare being
+  // empty, so corr_ready stays within the output stage and never reaches the
+  // queue, whose pointers sit with the slices' answers in the middle of the
+  // spine.
+  logic                  spare_valid;
+  logic [ENTRY_BITS-1:0] spare;
+  logic [ENTRY_BITS-1:0] head;
+  logic                  port_free;
+
+  assign pop = read_pointer != write_pointer && !spare_valid;
+  assign head = queue[read_pointer[POINTER_BITS-1:0]];
+  assign port_free = !corr_valid || corr_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
       corr_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
       if (write) begin
         write_pointer <= write_pointer + 1'b1;
@@ -230,11 +245,18 @@ module qldpc_spine_readout
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      if (pop) begin
-        corr_valid <= 1'b1;
-      end else if (corr_ready) begin
-        corr_valid <= 1'b0;
+      if (port_free) begin
+        corr_valid <= pop || spare_valid;
+        spare_valid <= 1'b0;
+      end else if (pop) begin
+        spare_valid <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      spare <= head;
     end
   end
 
@@ -244,14 +266,14 @@ module qldpc_spine_readout
       corr_last <= 1'b0;
       corr_converged <= 1'b0;
       corr_iterations <= '0;
-    end else if (pop) begin
-      {corr_last, corr_converged, corr_iterations} <= queue[read_pointer[POINTER_BITS-1:0]][LANES +: 10];
+    end else if (port_free && (pop || spare_valid)) begin
+      {corr_last, corr_converged, corr_iterations} <= spare_valid ? spare[LANES +: 10] : head[LANES +: 10];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      corr_data <= queue[read_pointer[POINTER_BITS-1:0]][LANES-1:0];
+    if (port_free && (pop || spare_valid)) begin
+      corr_data <= spare_valid ? spare[LANES-1:0] : head[LANES-1:0];
     end
   end
 

@@ -80,11 +80,19 @@ module qldpc_spine_sequencer
   logic                decide;
   logic                iteration_converged;
   logic                last_iteration;
+  logic                limit_reached;
 
   // A limit of 0 stops after one iteration, like a limit of 1.
   assign decide = state == RUN && hold && &slices_done;
   assign iteration_converged = all_satisfied && !any_flip;
-  assign last_iteration = iteration_converged || {1'b0, iteration} + 9'd1 >= {1'b0, iter_limit};
+  assign last_iteration = iteration_converged || limit_reached;
+
+  // The limit compare is registered to keep it off the stop pulses, which
+  // run to every slice. The count and the limit change only at a start or a
+  // decision, and the next decision is always many cycles later.
+  always_ff @(posedge clk) begin
+    limit_reached <= {1'b0, iteration} + 9'd1 >= {1'b0, iter_limit};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
