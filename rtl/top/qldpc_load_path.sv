@@ -64,8 +64,11 @@ module qldpc_load_path
         cfg_layer_order[p*POS_BITS +: POS_BITS] <= POS_BITS'(p);
     end else if (fifo_take && kind == KIND_SETTING) begin
       if (address[5]) begin
-        if (address[4:0] < 5'(LAYERS))
-          cfg_layer_order[address[4:0]*POS_BITS +: POS_BITS] <= data[POS_BITS-1:0];
+        // One compare per entry: the Yosys reading used by the mutation
+        // run wrote a multiplied part-select base wrongly.
+        for (int p = 0; p < LAYERS; p++)
+          if (address[4:0] == 5'(p))
+            cfg_layer_order[p*POS_BITS +: POS_BITS] <= data[POS_BITS-1:0];
       end else begin
         case (address[1:0])
           2'd0: cfg_enable <= data[0];
