@@ -84,18 +84,26 @@ early:
 	$(MAKE) early-decoder || status=1; \
 	exit $$status
 
-early-slice: synth-slice
-	signoff run signoff/slice.toml --early $(SLICE_NETLIST) --out $(BUILD)/synth/early_slice
+# Each level is judged on the DEF that its placement wrote.
+SLICE_PLACED := $(BUILD)/slice/layout/placed.def
+DECODER_PLACED := $(BUILD)/decoder/layout/placed.def
 
-early-decoder: synth-decoder
-	signoff run signoff/decoder.toml --early $(DECODER_NETLIST) --out $(BUILD)/synth/early_decoder
+early-slice:
+	test -f $(SLICE_PLACED) || { echo "no placed slice: run make place-slice"; exit 1; }
+	signoff run signoff/slice.toml --early $(SLICE_PLACED) --out $(BUILD)/signoff/early_slice
+
+early-decoder:
+	test -f $(DECODER_PLACED) || { echo "no placed decoder: run make place-decoder"; exit 1; }
+	signoff run signoff/decoder.toml --early $(DECODER_PLACED) --out $(BUILD)/signoff/early_decoder
 
 # Benches
 
+# The mutation check runs at each level: the top's draw covers the whole
+# RTL, the slice's only the partition, both under the top-level bench.
 bench:
 	status=0; \
-	signoff run signoff/decoder.toml --only lock,design,bench || status=1; \
-	signoff run signoff/slice.toml --only lock,design,bench || status=1; \
+	signoff run signoff/decoder.toml --only lock,design,bench,mutants || status=1; \
+	signoff run signoff/slice.toml --only lock,design,bench,mutants || status=1; \
 	exit $$status
 
 # Layout
@@ -108,7 +116,7 @@ place-slice place-decoder: place-%: synth-%
 # Continuous integration
 # Every step runs even if an earlier one fails, so that a run shows how far
 # each level gets, and any failure fails the whole.
-CI_STEPS := test-model bench synth place-slice place-decoder early check-floorplan equiv
+CI_STEPS := test-model bench synth place-slice place-decoder early check-floorplan equiv xcheck
 
 ci:
 	status=0; \
