@@ -26,6 +26,9 @@ MIN_TAPPED_ROW = 14.0
 # and the hold buffers of later steps are legalized into it
 HOLD_STRIP = 60 * SITE_WIDTH
 
+# strip beside the posterior column that holds its wrappers and write register
+POSTERIOR_STRIP = HOLD_STRIP + 3.0
+
 # track grid of the platform (offset, pitch) for pins
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064),
           "M7": (0.016, 0.064)}
@@ -185,6 +188,30 @@ proc place_stack {names x y0 pitch orient} {
 """
 
 
+REGION_PROC = """\
+proc place_region {name box patterns} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $units)}}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "region $name: $count cells"
+}
+"""
+
+
 def write_pins_tcl(path, pins):
     lines = ["# Pin positions written by floorplan.py", ""]
     for name, layer, x, y in pins:
@@ -278,22 +305,26 @@ def slice_floorplan(args):
         taps = tap_area(core_width, core_height, sizes, 5)
         core_width = snap_up((cells + macros + taps) / UTILIZATION / core_height, SITE_WIDTH)
 
-    # Slabs keep tapped rows of at least 14 um between the columns. The second
-    # is as narrow as the low prior, which spans both check banks, allows.
+    # Slabs keep tapped rows of at least 14 um between the columns. The check
+    # banks stand west of the posteriors, so that the posterior read and write
+    # buses (1,024 bits) cross no check bank. The first slab is as narrow as
+    # the low prior, which spans both check banks, allows, and the second
+    # serves only check bank 1 and the priors' pins.
     slab_min = snap_up(MIN_TAPPED_ROW + 2 * MACRO_ROWS_HALO, SITE_WIDTH)
-    slab2 = snap_up(max(slab_min, prior_low[0] - 2 * rf_width), SITE_WIDTH)
-    core_width = max(core_width, round(4 * rf_width + slab2 + 3 * slab_min, 4))
+    slab1 = snap_up(max(slab_min, prior_low[0] - 2 * rf_width), SITE_WIDTH)
+    slab2 = slab_min
+    core_width = max(core_width, round(4 * rf_width + slab1 + slab2 + 2 * slab_min, 4))
     taps = tap_area(core_width, core_height, sizes, 5)
     utilization = (cells + macros + taps) / (core_width * core_height)
-    rest = core_width - 4 * rf_width - slab2
-    slab1 = slab3 = round(math.floor(round(rest / 3 / SITE_WIDTH, 6)) * SITE_WIDTH, 4)
-    slab4 = round(rest - slab1 - slab3, 4)
+    rest = core_width - 4 * rf_width - slab1 - slab2
+    slab3 = round(math.floor(round(rest / 2 / SITE_WIDTH, 6)) * SITE_WIDTH, 4)
+    slab4 = round(rest - slab3, 4)
 
-    # columns in data-flow order, west to east, in core coordinates
-    x_posterior = 0.0
-    x_check0 = round(x_posterior + rf_width + slab1, 4)
-    x_check1 = round(x_check0 + rf_width + slab2, 4)
-    x_varstore = round(x_check1 + rf_width + slab3, 4)
+    # columns west to east, in core coordinates
+    x_check0 = 0.0
+    x_check1 = round(x_check0 + rf_width + slab1, 4)
+    x_posterior = round(x_check1 + rf_width + slab2, 4)
+    x_varstore = round(x_posterior + rf_width + slab3, 4)
     y_posterior = round(core_height - posterior_height, 4)
     y_varstore = round((core_height - varstore_height) / 2, 4)
     y_prior_low = round(check_height, 4)
@@ -309,8 +340,10 @@ def slice_floorplan(args):
         ("check0", x_check0, 0.0, rf128_height, "MY", rf_width, check_height),
         ("check1", x_check1, 0.0, rf128_height, "MY", rf_width, check_height),
         ("varstore", x_varstore, y_varstore, rf64_height, "MY", rf_width, varstore_height),
-        ("prior_low", x_check0, y_prior_low, 0.0, "R0") + prior_low,
-        ("prior_high", x_check0, y_prior_high, 0.0, "R0") + prior_high,
+        ("prior_low", round(x_check1 + rf_width - prior_low[0], 4), y_prior_low, 0.0, "MY")
+        + prior_low,
+        ("prior_high", round(x_check1 + rf_width - prior_high[0], 4), y_prior_high, 0.0, "MY")
+        + prior_high,
         ("schedule", x_posterior, 0.0, 0.0, "MY") + schedule,
     ]
 
@@ -336,6 +369,17 @@ def slice_floorplan(args):
             tcl.append(f"create_blockage -region {{{ox + x0:.3f} {oy + y0:.3f} "
                        f"{ox + x0 + HOLD_STRIP:.3f} {oy + y0 + height:.3f}}} -soft")
     Path(args.out, "macros.tcl").write_text("\n".join(tcl) + "\n")
+
+    # The posterior wrappers and the write register are held in a strip
+    # beside their column's pins. Left free, global placement spread most of
+    # them west of the column, and the read and write data then crossed it
+    # twice.
+    x_strip = ox + x_posterior + rf_width
+    regions = ["# Slice placement regions written by floorplan.py", "", REGION_PROC,
+               f"place_region posterior_strip {{{x_strip:.3f} {oy + y_posterior:.3f} "
+               f"{x_strip + POSTERIOR_STRIP:.3f} {oy + core_height:.3f}}} "
+               "{u_posterior_* write_data*}"]
+    Path(args.out, "regions.tcl").write_text("\n".join(regions) + "\n")
 
     # pins on the east edge: lane k beside posterior lane k
     ports = modules[args.top]["ports"]
@@ -410,8 +454,8 @@ def slice_floorplan(args):
         "macros": [{"group": p[0], "x": round(ox + p[1], 4), "y": round(oy + p[2], 4),
                     "orientation": p[4]} for p in placements],
         "macro_orientation": {"fakeregfile_64x64": "MY", "fakeregfile_128x64": "MY",
-                              "fakeram7_256x32": "MY", "fakeram7_64x256": "R0",
-                              "fakeram7_128x64": "R0"},
+                              "fakeram7_256x32": "MY", "fakeram7_64x256": "MY",
+                              "fakeram7_128x64": "MY"},
         "lanes": {"first_y": oy + y_posterior, "pitch": lane_pitch,
                   "lmin_bits": LMIN_BITS, "gmin_bits": GMIN_BITS},
     }

@@ -25,6 +25,24 @@ slice-7        slice    placed                 -9.7 (-207.9)     -44 (-2,384)   
 slice-8        slice    placed                 -27.4 (-81.5)     -132 (-1,047)        -9.5   9,938     70,690     20,846 (63%)
 slice-9        slice    placed                 -25.1 (-246.1)    -92 (-2,393)         -8.9   10,824    70,689     20,846 (63%)
 slice-10       slice    placed                 -47.6 (-131.4)    -1,143 (-3,371)      -9.5   11,517    71,024     20,878 (63%)
+slice-11       slice    placed                 50.6 (-977.4)     0 (-5,374)           -9.6   8,595     71,784     20,913 (63%)
+slice-12       slice    placed                 47.8 (-221.0)     0 (-888)             -9.6   8,701     71,661     20,922 (63%)
+slice-13       slice    placed                 26.2 (-635.1)     0 (-41,134)          -9.5   6,430     71,304     20,869 (63%)
+slice-14       slice    placed                 26.4 (-244.4)     0 (-3,469)           -9.5   4,667     72,012     20,961 (64%)
+slice-15       slice    placed                 56.3 (-359.4)     0 (-10,213)          -8.5   29,629    72,542     21,003 (64%)
+slice-16       slice    placed                 24.3 (-278.6)     0 (-24,288)          -9.6   265,406   73,466     21,115 (64%)
+slice-17       slice    placed                 33.1 (-243.7)     0 (-895)             -8.7   10,081    70,542     20,865 (63%)
+slice-18       slice    placed                 29.5 (-11.2)      0 (-11)              -9.3   3,434     71,306     20,916 (63%)
+slice-19       slice    placed                 45.2 (35.7)       0 (0)                -8.8   3,414     71,317     21,010 (64%)
+slice-20       slice    placed                 37.4 (5.4)        0 (0)                -9.4   3,113     71,269     20,930 (63%)
+slice-21       slice    placed                 40.7 (-4.4)       0 (-4)               -9.1   4,327     71,671     20,952 (64%)
+slice-22       slice    placed                 46.9 (-95.2)      0 (-650)             -9.5   4,379     71,789     20,930 (63%)
+slice-23       slice    placed                 45.3 (13.6)       0 (0)                -9.5   2,691     71,225     20,917 (63%)
+slice-24       slice    placed                 26.4 (-32.1)      0 (-32)              -9.4   3,955     71,820     20,952 (64%)
+slice-25       slice    placed                 33.8 (-902.8)     0 (-55,648)          -9.5   28,068    71,794     20,960 (64%)
+slice-26       slice    placed                 37.1 (-53.3)      0 (-395)             -9.5   2,574     71,510     20,865 (63%)
+slice-27       slice    placed                 35.0 (-33.2)      0 (-202)             -9.5   5,047     72,189     20,940 (64%)
+slice-28       slice    placed                 29.9 (-3.2)       0 (-9)               -9.3   3,189     71,473     20,866 (63%)
 decoder-1      decoder  power grid failed      --                --                   --     --        --         --
 decoder-2      decoder  placed                 -298.0 (-289.8)   -231,626 (-152,919)  56.2   256       123,201    --
 decoder-3      decoder  placed                 -261.5 (-257.7)   -84,670 (-68,473)    60.3   256       122,368    220,173 (65%)
@@ -66,6 +84,32 @@ slice-8      shared scan procedures, newer netlist again read by
 slice-9      M5 straps at 1.8 um over the memories (``slice-9.rst``)
 slice-10     the current netlist really placed, picture in
              ``pictures/slice-10.png``
+slice-11     setup repair after legalization, without the platform's list of
+             barred cells (``slice-12.rst``)
+slice-12     setup repair with that list, SLVT share checked
+slice-13     check banks west of the posteriors, priors mirrored
+             (``slice-28.rst``)
+slice-14     as slice-13 at placement density 0.78, run twice with identical
+             results
+slice-15     shifters, posterior wrappers and write register fenced into the
+             slab east of the posteriors
+slice-16     the whole datapath fenced east of the posteriors
+slice-17     slice-12's floorplan at density 0.78
+slice-18     slice-14 with the posterior wrappers in a 6.2 um strip beside
+             their pins
+slice-19     wrappers and write register in an 8.2 um strip
+slice-20     slice-19 at density 0.86
+slice-21     strip of 12.2 um that also holds the inverse shifter
+slice-22     slice-19 with 45% of the width east of the posteriors in the
+             slab west of the variable store
+slice-23     the same with 55%
+slice-24     the same with 60%
+slice-25     strip that also holds the priors' wrappers
+slice-26     a 3.2 um strip outside the hold-buffer room
+slice-27     slice-19 with the barred cells set before the floorplan step's
+             repair, which had put in about 2,000 xp cells
+slice-28     slice-27 with a 6.2 um strip, the current state, picture in
+             ``pictures/slice-28.png``
 decoder-1    first decoder run, stopped in the power grid (``decoder-1.rst``)
 decoder-2    flops swapped to their scan twins but not stitched, views of slice-3
 decoder-3    new decoder netlist, views of slice-4
@@ -89,13 +133,15 @@ decoder-15   capture into an empty C1 register only, picture in
              ``pictures/decoder-15.png``
 ===========  ==================================================================
 
-The slice's overflow is nearly all horizontal and on M6, over check bank 1
-(x = 50 to 70 um) and the variable store (x = 90 to 100 um), where M6 is the
-only horizontal layer that crosses the regfiles. The worst gcell edges carry
-7 to 9 wires where 6 are allowed, so M6 there runs at 80 to 95% of its free
-tracks, against the plan's 60%. The router still finds free tracks for
-every edge, so detailed routing may close, but the crossings are the slice's
-main layout risk.
+The slice's overflow is nearly all horizontal and on M6, where M6 is the
+only horizontal layer that crosses the regfiles. Up to slice-12 it sat over
+check bank 1 and the variable store, where M6 ran at 80 to 95% of its free
+tracks against the plan's 60%. From slice-13 the check banks stand west of
+the posteriors, and on slice-28 the columns run at 45% (check bank 1), 67%
+(posteriors) and 61% (variable store), with bands of 10 um up to 79%
+(``slice-28.rst``). The router still finds free tracks for every edge, so
+detailed routing may close, but the crossings remain the slice's main
+layout risk.
 
 decoder-11 differs from decoder-10 only in the slice's views, yet its TNS
 doubled, with the worst path now from ``corr_ready``. The top's figures move
@@ -107,6 +153,7 @@ tree, hold repair or detailed routing. On the placed databases of slice-8
 and decoder-10 the power grid check finds every shape of VDD and VSS (and
 VDDA and VSSA at the top) connected. ``signoff run --early`` on slice-10's
 DEF passed everything it judges (lock, the tap rule, exceptions,
-constrained and sdc). On slice-8's DEF the same run had failed only the sdc
-items, for port budgets that ``signoff/slice.toml`` gave later. Nothing
-else of signoff was run, and the decoder was not run early.
+constrained and sdc), and so did the same run on slice-28's. On slice-8's
+DEF the same run had failed only the sdc items, for port budgets that
+``signoff/slice.toml`` gave later. Nothing else of signoff was run, and
+the decoder was not run early.

@@ -31,10 +31,31 @@ puts "placement: instances [llength [[ord::get_db_block] getInsts]]"
 # congestion from a global route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
-global_route -allow_congestion -congestion_report_file congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file congestion.rpt -guide_file route.guide -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -digits 1 > timing_setup_grt.rpt
 puts "global route:"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+
+# M6 over the memory columns, from the route guides
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fake* $master] && $master ni $memories} {
+    lappend memories $master
+  }
+}
+if {[llength $memories] > 0} {
+  set lefs {}
+  foreach master $memories {
+    lappend lefs --lef $::env(PLATFORM_DIR)/lef/$master.lef
+  }
+  set usage [exec python3 [file join [file dirname [info script]] column_usage.py] \
+    placed.def route.guide {*}$lefs]
+  puts $usage
+  set report [open column_usage.txt w]
+  puts $report $usage
+  close $report
+}

@@ -18,6 +18,7 @@ export ADDITIONAL_LIBS = $(foreach m,$(MEMORY_MACROS),$(FLOW_HOME)/platforms/asa
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan from floorplan.py: outline, memories, pins
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_settings.tcl
 include $(FLOORPLAN_DIR)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
@@ -31,8 +32,13 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # placement
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_settings.tcl
-export PLACE_DENSITY = 0.68
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_slice.tcl
+export SLICE_REGIONS_TCL = $(FLOORPLAN_DIR)/regions.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/repair_place.tcl
+export PLACE_DENSITY = 0.78
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export SKIP_REPORT_METRICS = 1
+
+# setup repair, held well under the project's SLVT limit of 35% of the cells
+export SLVT_LIMIT_PERCENT = 20

@@ -1,0 +1,4 @@
+# Slice placement settings and regions
+
+source [file join [file dirname [info script]] place_settings.tcl]
+source $::env(SLICE_REGIONS_TCL)
