@@ -485,12 +485,18 @@ The PLL (40 x 40 um) sits against the north edge at x = 50 to 90 um with a
 10 um keep-out ring. Nothing but VDDA and VSSA crosses it, so the north end of
 the spine is squeezed east of x = 100 um.
 
-Inside a slice the regfiles stand in four columns, in the order of the data
-flow: posterior (8 x 28 um = 224 um), two check banks (6 x 33.6 um = 202 um)
-and the variable store (9 x 28 um = 252 um). Their pins face the datapath
-slab that uses them. Only processed buses cross a macro column, on M6, which
-is kept below 60% of its tracks there. The variable store sets the slice
-height at about 260 um. The three larger memories sit at the slice's ends.
+Inside a slice the regfiles stand in four columns: the two check banks
+(6 x 33.6 um = 202 um each) at the far end from the pins, then the
+posteriors (8 x 28 um = 224 um), then the variable store (9 x 28 um =
+252 um) beside the datapath and the slice's pins. Their pins face the
+datapath slab that uses them. Over a regfile only M5 and M6 are free, so
+every net between two slabs crosses the column between them on M6. In the
+order of the data flow (posterior, check, check, variable store) both
+512-bit posterior buses crossed both check banks and filled M6 over check
+bank 1 to 79%; with the check banks at the far end only check bank 0's
+messages cross check bank 1, and the worst column is at 67% (slice-28 in
+the run records), still above the 60% aim. The priors sit above the check
+banks and the schedule memory at the south end.
 
 The slice outline follows from its synthesized area at 62% utilization; the
 figures above are corrected at the first placement.

@@ -15,6 +15,7 @@ export ADDITIONAL_LEFS = $(SLICE_VIEWS)/qldpc_slice.lef $(PLL_LEF)
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/qldpc_slice_slow.lib $(PLL_LIB)
 
 # floorplan from floorplan.py: outline, slices, PLL, pins
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_settings.tcl
 include $(FLOORPLAN_DIR)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
@@ -30,7 +31,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch_decoder.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_settings.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/repair_place.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
+
+# setup repair, held well under the project's SLVT limit of 35% of the cells
+export SLVT_LIMIT_PERCENT = 20
