@@ -58,6 +58,7 @@ decoder-12     decoder  placed                 -302.5 (-288.8)   -133,105 (-129,
 decoder-13     decoder  placed                 -248.4 (-240.5)   -132,911 (-123,390)  29.0   697       123,540    220,678 (65%)
 decoder-14     decoder  placed                 -372.1 (-261.5)   -69,797 (-63,221)    16.7   917       123,338    220,669 (65%)
 decoder-15     decoder  placed                 -203.8 (-278.3)   -70,793 (-50,728)    17.0   742       122,242    220,618 (65%)
+decoder-16     decoder  placed                 -30.3 (-235.8)    -722 (-17,059)       18.1   831       118,370    220,429 (65%)
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -131,6 +132,10 @@ decoder-14   syndrome input register, correction output stage, registered
              iteration limit
 decoder-15   capture into an empty C1 register only, picture in
              ``pictures/decoder-15.png``
+decoder-16   setup repair after legalization and the barred cells set before
+             the floorplan, as on the slice since slice-28, with the slice of
+             slice-28 (``decoder-16.rst``), picture in
+             ``pictures/decoder-16.png``
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the
