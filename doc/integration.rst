@@ -46,8 +46,8 @@ edge; corrections leave on the south edge.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into ``build/handoff``: the GDS with
-the slices merged, the block's LEF abstract and Liberty for each corner, the
-final netlist, SPEF for each corner and the SDC by mode, plus the slice's
-port budgets. The README states which of them have been built and checked at
-the commit it describes.
+The hand-off set is the GDS with the slices merged, the block's LEF
+abstract and Liberty for each corner, the final netlist, SPEF for each
+corner, the SDC by mode, and the slice's port budgets. None of it is built
+yet, because the layout stops after placement; the README states what has
+been built and checked at the commit it describes.

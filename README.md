@@ -9,15 +9,70 @@ the memories and the per-column datapath (32 SRAMs each), and a spine of top
 logic merges their minima, applies the syndrome, decides convergence, and
 runs the syndrome and correction streams, an AXI4-Lite port and the PLL.
 
-LAYOUT_PICTURE
+<img src="runs/pictures/decoder-15.png" alt="Placed decoder: six slices in two mirrored columns around the spine, PLL at the north edge" height="400">
+
+The picture is the placed top level of run decoder-15 (`runs/`): six hard
+slices in two columns around the spine, the PLL against the north edge.
 
 ## Targets and results
 
-RESULTS_TABLE
+All figures are from the commit this README was last changed in, at the
+runs named in the source column (`runs/README.rst` has the run table). The
+layout has reached placement and a trial global route at both levels; no
+level has a clock tree or routing yet, so no sign-off figure exists and the
+design is **not signed off**.
+
+| target (specification) | required | measured | source |
+|---|---|---|---|
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps, setup WNS within 37 ps at placement | slice +29.9 ps, top -30.3 ps after placement with ideal clocks; -3.2 and -235.8 ps after a global route | slice-28, decoder-16 |
+| iteration at 64 lanes, full window | at most 450 cycles | 285 cycles (cycle model: 283) | bench run `workload` |
+| lanes per slice (`LANES`) | 32 to 64, planned 64 | 64 | `rtl/qldpc_pkg.sv` |
+| cells | about 335,000 (first estimate) | 6 x 54,980 + 66,676 = 396,556 at first synthesis, corrected in the specification | `runs/synthesis.rst` |
+| SRAMs, PLL | 192 and one | 192 (32 a slice) and one | netlists |
+| SLVT share | at most 35% | slice 6.0%, top 12.0% after setup repair | slice-28, decoder-16 |
+| partition utilization | 62% | 63% placed (cells, taps and macros over the core) | slice-28 |
+| outline | about 1 : 2.2, channels at most 12 um | 370.6 x 919.1 um (1 : 2.48), 10 um channels; slice 124.2 x 272.2 um | `flow/README.rst` |
+| routing layers | slices M1 to M6, top M1 to M7 | set in the flow; checked on the placed DEFs | `flow/check_floorplan.py` |
+| PLL keep-out | 10 um, no signal or core strap over it | placement blockage and grid cut-out, checked on the placed DEF | `flow/check_floorplan.py` |
+| insertion delay, skew | 640 ps, 120 ps | no clock tree yet | |
+| static IR drop | 3% per core rail (1% slice, 2% top), 2% VDDA/VSSA | not measured; a placement estimate gave 1.26% in the slice | `runs/README.rst` |
+| stream budgets | 370 ps syndromes, 330 ps corrections, 590 ps AXI | constrained against the core clock as the locked limits ask; against the forwarded clocks unchecked | `constraints/decoder.sdc` |
+
 
 ## Status
 
-STATUS
+Closed:
+
+- Specification (`doc/specification.rst`), interface specification with
+  every port, register, reset and conflict outcome (`doc/interface.rst`),
+  and the review table (`doc/design_review.rst`).
+- Bit-exact reference model, schedule generator, cycle model and seven
+  generated cases; their unit tests pass.
+- Full-size RTL of both levels: six slices with 32 macros each, the merge
+  network, sequencer, streams, AXI4-Lite, the load FIFO and its reset
+  handshake, clocking and the PLL black box with its abstract, timing views
+  and model.
+- The top-level testbench: eleven runs pass in `signoff run --only
+  lock,design,bench` at the top level, and the four-state reset check passes.
+- Synthesis of both levels, each netlist proved equal to its RTL.
+- Both levels floorplanned and placed at full size, within 37 ps of the
+  period after placement, with scan flops swapped and chains stitched.
+
+Open (each stands in `signoff/pending` with its figure):
+
+- Mutation check: 24 to 25 of 30 mutants caught over all modules against 26.
+- The slice-level bench: the top-level bench takes `+period_ns` as the
+  reference clock's period, so at the slice level it runs the whole decoder
+  13.5 times too fast and fails.
+- Clock trees, routing, GDS, hand-off views, and every sign-off check that
+  needs them. The top's global route is short of tracks on 269 gcell edges
+  in the spine beside the middle row, and M6 over the slice's posterior
+  column runs at 67% against the plan's 60%.
+- Project checks not written yet: flat timing across both levels, scan shift
+  simulation, total IR drop, and the stream budgets against the forwarded
+  clocks.
+- RTL freeze has not been declared.
+
 
 ## Layout of the repository
 
@@ -43,9 +98,15 @@ named in `tools/README.rst`. The test command is:
 
     make ci
 
-It runs the model's unit tests, `signoff run --only lock,design,bench` at
-both levels, synthesis and the flow at full size at both levels as far as it
-goes, `signoff run --early` on each level, the floorplan check and the
-equivalence proof. `.ci/run` installs what it needs and calls it. `make
-signoff` rebuilds every level from a clean checkout and runs the whole
-sign-off.
+It runs the model's unit tests, `signoff run --only
+lock,design,bench,mutants` at both levels, synthesis and the flow at full
+size at both levels as far as it goes (placement now), `signoff run
+--early` on each level's placed DEF, the floorplan check, the equivalence
+proof of both synthesized netlists and the four-state reset check.
+`.ci/run` installs what it needs and calls it. A `make signoff` target that
+rebuilds every level to GDS and runs the whole sign-off comes with the
+routed layout; it does not exist yet.
+
+The specification and the run records refer to the tools by their step
+(synthesis, the router, the simulator); `tools/README.rst` names the tools
+and their versions.
