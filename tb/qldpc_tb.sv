@@ -123,8 +123,12 @@ module qldpc_tb;
     .scan_out        (scan_out)
   );
 
+  // +period_ns is the first clock of the level under test: ref_clk at the
+  // top, but the slice's core clock when the slice is tested here. A run of
+  // the slice therefore names the reference period itself.
   initial begin
-    void'($value$plusargs("period_ns=%f", ref_period_ns));
+    if (!$value$plusargs("ref_period_ns=%f", ref_period_ns))
+      void'($value$plusargs("period_ns=%f", ref_period_ns));
     forever #(ref_period_ns / 2.0) ref_clk = ~ref_clk;
   end
 
@@ -1180,8 +1184,8 @@ module qldpc_tb;
 
   // Each case after a core reset and a reload
   task automatic run_cases();
-    string names [4];
-    names = '{"limit1", "flip", "recur", "empty"};
+    string names [5];
+    names = '{"limit1", "flip", "clip", "recur", "empty"};
     foreach (names[i]) begin
       load_case(names[i]);
       if (i == 0) start_up();

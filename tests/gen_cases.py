@@ -2,6 +2,7 @@
 """Writes every test case folder under tests/cases."""
 
 import argparse
+import itertools
 import sys
 from pathlib import Path
 
@@ -16,6 +17,12 @@ CASES = ROOT / "tests" / "cases"
 output = CASES
 LAYERS = 24
 BLOCK = 64
+
+# Checks of the full-size graphs have about 64 edges. A weak or wrong prior
+# among them caps or turns every message of that check, so beyond a few per
+# thousand these windows stop converging.
+FULL_PRIORS = (0.002, 0.001)
+SMALL_PRIORS = (0.03, 0.03)
 
 
 # Graphs, errors and syndromes
@@ -51,6 +58,14 @@ def sparse_errors(rng, blocks, columns, count):
     return errors
 
 
+def random_priors(rng, columns, negative, weak):
+    """Priors from 8 to 15, with a share drawn from -16 to -9 and another from -8 to 7."""
+    draw = rng.random((columns, BLOCK))
+    return np.where(draw < negative, rng.integers(-16, -8, size=(columns, BLOCK)),
+                    np.where(draw < negative + weak, rng.integers(-8, 8, size=(columns, BLOCK)),
+                             rng.integers(8, 16, size=(columns, BLOCK))))
+
+
 def heavy_syndrome(rng, blocks):
     rows = {row for row, _, _ in blocks}
     return [int(rng.integers(2**63)) << 1 | int(rng.integers(2)) if row in rows else 0
@@ -59,20 +74,44 @@ def heavy_syndrome(rng, blocks):
 
 # Writing a case
 
+def outcome(plan, result):
+    """Correction frame of a decoded window: beats, converged flag and iterations."""
+    beats = [0 if plan.column_map[c] >= schedule.SLICES else result.decisions[c]
+             for c in range(plan.columns)]
+    return beats, result.converged, result.iterations
+
+
+def interleave_prior_words(writes):
+    """Prior words of the six slices in turn, so that other slices' words pass between a row's words."""
+    rows = [[] for _ in range(schedule.SLICES)]
+    others = []
+    start = None
+    for address, data in writes:
+        offset = address - 0x10000
+        if 0 <= offset < 0x2000 * schedule.SLICES and offset % 0x2000 < 0x1000:
+            rows[offset // 0x2000].append((address, data))
+            if start is None:
+                start = len(others)
+        else:
+            others.append((address, data))
+    if start is None:
+        return writes
+    merged = [write for group in itertools.zip_longest(*rows) for write in group if write]
+    return others[:start] + merged + others[start:]
+
+
 def write_case(name, note, blocks, columns, priors, windows, order=None, column_map=None,
                exclude=()):
     """windows lists (limit, syndrome rows); returns the schedule and the model results."""
     plan = schedule.build(blocks, columns, order=order, column_map=column_map, exclude=exclude)
     results = []
     for limit, rows in windows:
-        result = qldpc_model.decode(blocks, priors, plan.order, limit, rows)
-        beats = [0 if plan.column_map[c] >= schedule.SLICES else result.decisions[c]
-                 for c in range(columns)]
-        results.append((beats, result.converged, result.iterations))
+        results.append(outcome(plan, qldpc_model.decode(blocks, priors, plan.order, limit, rows)))
 
     folder = output / name
     folder.mkdir(parents=True, exist_ok=True)
-    case_files.write_load(folder / "load.hex", schedule.load_image(plan, priors, windows[0][0]))
+    writes = interleave_prior_words(schedule.load_image(plan, priors, windows[0][0]))
+    case_files.write_load(folder / "load.hex", writes)
     case_files.write_windows(folder / "windows.hex", [limit for limit, _ in windows])
     case_files.write_syndromes(folder / "synd.hex", [rows for _, rows in windows])
     case_files.write_expect(folder / "expect.hex", results)
@@ -80,9 +119,40 @@ def write_case(name, note, blocks, columns, priors, windows, order=None, column_
 
     print(f"case {name}")
     print(schedule.report(plan))
-    outcome = ", ".join(f"{'conv' if c else 'open'} {i}/{w[0]}" for (_, c, i), w in zip(results, windows))
-    print(f"windows                {outcome}\n")
+    summary = ", ".join(f"{'conv' if c else 'open'} {i}/{w[0]}" for (_, c, i), w in zip(results, windows))
+    print(f"windows                {summary}")
+    hidden = hidden_prior_faults(blocks, priors, plan, windows, results)
+    print(f"prior faults hidden    {' '.join(hidden) if hidden else 'none'}\n")
     return plan, results
+
+
+def damaged_priors(priors, plan, slice_index, fault):
+    """Priors of one slice as read with word 8 of a row lost, or with no sign in lanes 51 to 63."""
+    damaged = np.array(priors).copy()
+    for column in range(plan.columns):
+        if plan.column_map[column] != slice_index:
+            continue
+        if fault == "word":
+            words = schedule.prior_words(damaged[column])
+            words[8] = words[7]
+            row = sum(word << (32 * index) for index, word in enumerate(words))
+            damaged[column] = [qldpc_model.sign_extend(row >> (5 * lane) & 0x1F, 5) for lane in range(BLOCK)]
+        else:
+            lanes = damaged[column, 51:]
+            damaged[column, 51:] = np.where(lanes < 0, lanes + 16, lanes)
+    return damaged
+
+
+def hidden_prior_faults(blocks, priors, plan, windows, results):
+    """Slice and fault of every damaged prior set that no window of the case shows."""
+    hidden = []
+    for slice_index in sorted(set(plan.column_map) & set(range(schedule.SLICES))):
+        for fault in ("word", "sign"):
+            damaged = damaged_priors(priors, plan, slice_index, fault)
+            if all(outcome(plan, qldpc_model.decode(blocks, damaged, plan.order, limit, rows)) == wanted
+                   for (limit, rows), wanted in zip(windows, results)):
+                hidden.append(f"{fault} {slice_index}")
+    return hidden
 
 
 def converging(rng, blocks, columns, priors, order_blocks, limit, count):
@@ -101,8 +171,7 @@ def case_full():
     rng = np.random.default_rng(101)
     columns = 384
     blocks = circuit_graph(rng, [4] * columns)
-    priors = np.full((columns, BLOCK), 9)
-    priors[rng.choice(columns, size=8, replace=False)] = 5
+    priors = random_priors(rng, columns, *FULL_PRIORS)
     heavy = heavy_syndrome(rng, blocks)
     windows = [(1, heavy), (2, heavy), (3, heavy)]
     for count in (3, 0, 6, 1, 10, 4):
@@ -121,7 +190,7 @@ def case_small():
     rng = np.random.default_rng(202)
     columns = 48
     blocks = random_graph(rng, columns, 3, 5)
-    priors = rng.integers(3, 11, size=(columns, BLOCK))
+    priors = random_priors(rng, columns, *SMALL_PRIORS)
     order = schedule.build_layer_order(blocks)
     windows = [
         (20, converging(rng, blocks, columns, priors, blocks, 20, 2)),
@@ -149,7 +218,7 @@ def case_limit1():
             4: [2, 5, 10], 5: [3, 6, 11], 6: [4, 8, 12], 7: [7, 9, 13]}
     column_map = [0, 1, 2, 3, 4, 5, 0, 5]
     blocks = [(row, c, int(rng.integers(BLOCK))) for c in range(columns) for row in rows[c]]
-    priors = rng.integers(4, 10, size=(columns, BLOCK))
+    priors = random_priors(rng, columns, *SMALL_PRIORS)
     order = list(range(LAYERS))
     windows = [(1, syndrome_of(blocks, sparse_errors(rng, blocks, columns, 2))),
                (1, syndrome_of(blocks, sparse_errors(rng, blocks, columns, 2))),
@@ -205,7 +274,7 @@ def case_flip():
         raise RuntimeError("no flip window found")
 
     # one interesting lane, every other lane quiet
-    quiet = np.full((columns, BLOCK), 9)
+    quiet = random_priors(np.random.default_rng(404), columns, 0, 0)
     quiet[:, 0] = priors[:, found]
     bits = [((word >> found) & 1) for word in rows]
     windows = [(10, bits)]
@@ -218,6 +287,71 @@ whose checks are all satisfied. That iteration must not converge, and a later on
     assert flipped and results[0][1] and results[0][2] > flipped[0]
 
 
+def clip_trial(seed):
+    """A dense shift-0 graph with priors over the whole range and a random share of errors."""
+    rng = np.random.default_rng(seed)
+    columns = int(rng.integers(5, 9))
+    rows = int(rng.integers(6, 10))
+    blocks = random_graph(rng, columns, 4, 6, rows=rows, shifts=False)
+    priors = rng.integers(-16, 16, size=(columns, BLOCK))
+    errors = (rng.random((columns, BLOCK)) < rng.random()).astype(np.int64)
+    limit = int(rng.integers(10, 41))
+    return blocks, columns, priors, syndrome_of(blocks, errors), limit
+
+
+def clip_decode(blocks, priors, rows, limit, unclipped=()):
+    """Result and the columns whose Q + R_new came to exactly -128.
+
+    For the columns in unclipped such a sum is written back as -128, which is
+    what a decoder would do that missed that one saturation case.
+    """
+    layers = [[column for row, column, _ in sorted(blocks, key=lambda block: block[1])
+               if row == position] for position in range(LAYERS)]
+    reached = set()
+
+    def trace(iteration, position, q, new_message, new_posterior, **_):
+        exact = (q + new_message) == -128
+        for index, column in enumerate(layers[position]):
+            if exact[index].any():
+                reached.add(column)
+                if column in unclipped:
+                    new_posterior[index][exact[index]] = -128
+
+    result = qldpc_model.decode(blocks, priors, list(range(LAYERS)), limit, rows, trace=trace)
+    return (result.decisions, result.converged, result.iterations), reached
+
+
+def case_clip():
+    for seed in range(5800, 7000):
+        blocks, columns, priors, rows, limit = clip_trial(seed)
+        _, reached = clip_decode(blocks, priors, rows, limit)
+        if not reached:
+            continue
+        for lane in range(BLOCK):
+            lane_priors = np.repeat(priors[:, lane:lane + 1], BLOCK, axis=1)
+            lane_rows = [(word >> lane & 1) * (2**BLOCK - 1) for word in rows]
+            wanted, reached = clip_decode(blocks, lane_priors, lane_rows, limit)
+            showing = [column for column in sorted(reached)
+                       if clip_decode(blocks, lane_priors, lane_rows, limit, {column})[0] != wanted]
+            if len(showing) >= 2:
+                break
+        else:
+            continue
+        break
+    else:
+        raise RuntimeError("no clip window found")
+
+    windows = [(limit, lane_rows)]
+    first, second = showing[:2]
+    plan, results = write_case("clip", f"""
+Every lane decodes the same dense graph, and Q + R_new comes to exactly -128 in columns {first}
+and {second} (slices {first % 6} and {second % 6}), where P_new clips to -127. Had either column kept -128,
+the window would end with another result (seed {seed}, lane {lane}).
+""", blocks, columns, lane_priors, windows, order=list(range(LAYERS)),
+                               column_map=[c % schedule.SLICES for c in range(columns)])
+    assert len({plan.column_map[column] for column in showing}) == len(showing)
+
+
 def case_recur():
     rng = np.random.default_rng(505)
     columns = 12
@@ -226,7 +360,7 @@ def case_recur():
             10: [0, 12, 23], 11: [9, 15, 21]}
     column_map = [0, 1, 2, 3, 4, 5, 0, 1, 0, 3, 4, 5]
     blocks = [(row, c, int(rng.integers(BLOCK))) for c in range(columns) for row in rows[c]]
-    priors = rng.integers(3, 9, size=(columns, BLOCK))
+    priors = random_priors(rng, columns, *SMALL_PRIORS)
     order = list(range(LAYERS))
     errors = np.zeros((columns, BLOCK), dtype=np.int64)
     errors[0, [3, 40]] = 1
@@ -244,7 +378,7 @@ def case_unbalanced():
     rng = np.random.default_rng(606)
     columns = 384
     blocks = circuit_graph(rng, [5 if c % 2 == 0 else 3 for c in range(columns)])
-    priors = np.full((columns, BLOCK), 9)
+    priors = random_priors(rng, columns, *FULL_PRIORS)
     windows = [(8, converging(rng, blocks, columns, priors, blocks, 8, count)) for count in (2, 5)]
     plan, results = write_case("unbalanced", """
 Even columns have weight 5 and odd ones weight 3, which c mod 6 would overload in slices 0,
@@ -261,7 +395,7 @@ def case_empty():
     columns = 6
     rows = {0: [0, 3, 7], 1: [3, 7, 10], 2: [0, 10], 4: [7, 15]}
     blocks = [(row, c, int(rng.integers(BLOCK))) for c, used in rows.items() for row in used]
-    priors = rng.integers(2, 8, size=(columns, BLOCK))
+    priors = random_priors(rng, columns, *SMALL_PRIORS)
     priors[5, ::3] = -4
     errors = np.zeros((columns, BLOCK), dtype=np.int64)
     errors[1, 17] = 1
@@ -282,8 +416,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the test case folders.")
     parser.add_argument("--out", type=Path, default=CASES, help="folder to write the cases into")
     output = parser.parse_args(argv).out
-    for case in (case_full, case_small, case_limit1, case_flip, case_recur, case_unbalanced,
-                 case_empty):
+    for case in (case_full, case_small, case_limit1, case_flip, case_clip, case_recur,
+                 case_unbalanced, case_empty):
         case()
 
 

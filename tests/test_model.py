@@ -13,7 +13,7 @@ from model import case_files, cycle_model, qldpc_model, schedule  # noqa: E402
 from tests import gen_cases  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-CASE_NAMES = ["full", "small", "limit1", "flip", "recur", "unbalanced", "empty"]
+CASE_NAMES = ["full", "small", "limit1", "flip", "clip", "recur", "unbalanced", "empty"]
 IDENTITY = list(range(24))
 
 
@@ -93,6 +93,15 @@ def test_saturation_is_symmetric():
         assert trail == step
         assert all(np.abs(arrays["new_posterior"]).max() <= 127 for _, _, arrays in seen)
         assert seen[-1][2]["new_posterior"][0, 0] == bound
+
+
+def test_sum_of_minus_128_clips():
+    # five single-edge layers each add -24 to a prior of -8
+    blocks = [(row, 0, 0) for row in range(5)]
+    _, seen = record_layers(blocks, quiet_priors(1, -8), [2**64 - 1] * 5 + [0] * 19, 1)
+    arrays = seen[4][2]
+    assert arrays["q"][0, 0] == -104 and arrays["new_message"][0, 0] == -24
+    assert arrays["new_posterior"][0, 0] == -127
 
 
 def test_q_saturates():
