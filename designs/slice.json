@@ -54,17 +54,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=basic",
-      "+test=cases",
-      "+test=unbalanced",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=both_resets",
-      "+test=lock_loss",
-      "+test=never_lock",
-      "+test=cdc_resets",
-      "+test=stalls"
+      "+test=workload +ref_period_ns=10",
+      "+test=basic +ref_period_ns=10",
+      "+test=cases +ref_period_ns=10",
+      "+test=unbalanced +ref_period_ns=10",
+      "+test=core_reset +ref_period_ns=10",
+      "+test=axi_reset +ref_period_ns=10",
+      "+test=both_resets +ref_period_ns=10",
+      "+test=lock_loss +ref_period_ns=10",
+      "+test=never_lock +ref_period_ns=10",
+      "+test=cdc_resets +ref_period_ns=10",
+      "+test=stalls +ref_period_ns=10"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"
