@@ -16,8 +16,10 @@ slices in two columns around the spine, the PLL against the north edge.
 
 ## Targets and results
 
-All figures are from the commit this README was last changed in, at the
-runs named in the source column (`runs/README.rst` has the run table). The
+The layout figures come from runs slice-28 and decoder-16, made on the RTL
+and flow of commit ff396e5; the bench, mutation and synthesis figures were
+measured on commit cd2fbf6, whose RTL is the same. `runs/README.rst` has the
+run table. The
 layout has reached placement and a trial global route at both levels; no
 level has a clock tree or routing yet, so no sign-off figure exists and the
 design is **not signed off**.
@@ -27,7 +29,7 @@ design is **not signed off**.
 | core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps, setup WNS within 37 ps at placement | slice +29.9 ps, top -30.3 ps after placement with ideal clocks; -3.2 and -235.8 ps after a global route | slice-28, decoder-16 |
 | iteration at 64 lanes, full window | at most 450 cycles | 285 cycles (cycle model: 283) | bench run `workload` |
 | lanes per slice (`LANES`) | 32 to 64, planned 64 | 64 | `rtl/qldpc_pkg.sv` |
-| cells | about 335,000 (first estimate) | 6 x 54,980 + 66,676 = 396,556 at first synthesis, corrected in the specification | `runs/synthesis.rst` |
+| cells | about 335,000 (first estimate) | 6 x 54,980 + 66,761 = 396,641 after synthesis, before layout; the planned sizes are corrected in the specification | `runs/synthesis.rst` |
 | SRAMs, PLL | 192 and one | 192 (32 a slice) and one | netlists |
 | SLVT share | at most 35% | slice 6.0%, top 12.0% after setup repair | slice-28, decoder-16 |
 | partition utilization | 62% | 63% placed (cells, taps and macros over the core) | slice-28 |
@@ -52,18 +54,18 @@ Closed:
   network, sequencer, streams, AXI4-Lite, the load FIFO and its reset
   handshake, clocking and the PLL black box with its abstract, timing views
   and model.
-- The top-level testbench: eleven runs pass in `signoff run --only
-  lock,design,bench` at the top level, and the four-state reset check passes.
+- The top-level testbench: its eleven runs pass in `signoff run --only
+  lock,design,bench,mutants` at both levels (the slice is tested where it
+  stands in the top). The mutation check catches 27 of 30 mutants over all
+  modules and 19 of 20 in control logic at the top, and passes at the slice.
+  The four-state reset check passes.
 - Synthesis of both levels, each netlist proved equal to its RTL.
 - Both levels floorplanned and placed at full size, within 37 ps of the
   period after placement, with scan flops swapped and chains stitched.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Mutation check: 24 to 25 of 30 mutants caught over all modules against 26.
-- The slice-level bench: the top-level bench takes `+period_ns` as the
-  reference clock's period, so at the slice level it runs the whole decoder
-  13.5 times too fast and fails.
+- Mutation survivors that no port shows, each explained in `runs/mutants.rst`.
 - Clock trees, routing, GDS, hand-off views, and every sign-off check that
   needs them. The top's global route is short of tracks on 269 gcell edges
   in the spine beside the middle row, and M6 over the slice's posterior
