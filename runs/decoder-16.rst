@@ -28,3 +28,17 @@ and 269 gcell edges are short of tracks, all in the spine beside the middle
 row, where the merge network's C2 and C3 logic sits. That congestion, and
 the spread of each row's C1 and C4 registers away from their row, are the
 next work at the top; nothing after the global route was run.
+
+Worst endpoints after placement and after the global route
+(``timing_setup.rpt`` and ``timing_setup_grt.rpt``, slow corner)::
+
+  u_spine.u_readout.corr_valid       -> corr_valid (output port)            -30.3
+  u_spine.u_merge.capture_tag[2][3]  -> u_spine.u_merge.syndrome_index[1]   -29.8
+  corr_ready (input port)            -> u_spine.u_readout.corr_iterations[0] -27.3
+  after the global route:
+  g_row[0].g_lane[5].u_lane.row_record[7] -> g_centre[5].u_lane.result[9]  -235.8
+
+The placed misses are the correction port stage and the syndrome index.
+After the global route the north row's C2 records (``row_record``) reach the
+centre merge (``result``, C3) a row pitch away, as the plan expects, but with
+the wire and the merge logic in one cycle; this path is the first to fix.

@@ -94,3 +94,9 @@ are unchecked. ``signoff run signoff/slice.toml --early`` on slice-28's DEF
 passed all it judges (lock, placement, exceptions, constrained and sdc).
 
 .. image:: pictures/slice-28.png
+
+Worst endpoints after placement (``timing_setup.rpt``, slow corner)::
+
+  u_message.message[90] -> u_message.posterior[120]   +29.9  (U3 to U4, the add and clip)
+  update_busy           -> u_variable_8.u_macro       +35.9  (U0, variable store read enable)
+  update_busy           -> u_variable_7.u_macro       +41.4
