@@ -119,11 +119,13 @@ place-slice place-decoder: place-%: synth-%
 CI_STEPS := test-model bench synth place-slice place-decoder early check-floorplan equiv xcheck
 
 ci:
-	status=0; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  $(MAKE) $$step || { echo "ci: $$step failed"; status=1; }; \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); \
+	  else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \
-	exit $$status
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 test-model:
 	python3 -m pytest -q tests
