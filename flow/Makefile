@@ -1,4 +1,4 @@
-# Layout of the slice and the decoder, up to placement
+# Layout of the slice and the decoder
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SHELL := /bin/bash
@@ -26,7 +26,7 @@ PLL_LEF ?= $(ROOT)/views/core_pll.lef
 # to DFFHQx4, which has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
-.PHONY: place-slice place-decoder floorplan-slice floorplan-decoder check-floorplan-test require-tools
+.PHONY: place-slice cts-slice route-slice place-decoder floorplan-slice floorplan-decoder check-floorplan-test require-tools
 
 require-tools:
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -77,6 +77,38 @@ place-slice: require-tools floorplan-slice
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py slice $(SLICE_OUT)/layout/placed.def \
 	  --settings $(SLICE_OUT)/floorplan/settings.json --config $(FLOW_DIR)/slice/config.mk \
 	  --platform $(PLATFORM_DIR)
+
+# Slice clock tree and routing
+
+# Each stage starts from the saved database of the one before, and placement
+# is run again only if the netlist or the SDC is newer than its result.
+SLICE_LATE_FLOW = $(SLICE_FLOW) BOTH_CORNERS=1
+SLICE_REPORT = cd $(SLICE_OUT)/layout && RESULTS=$(SLICE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  REPORTS=$(SLICE_WORK)/reports/asap7/slice/base \
+  MACRO_LIBS="$(SLICE_MACRO_LIBS)" OMP_NUM_THREADS=$(PNR_THREADS)
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_NETLIST) $(SLICE_SDC)
+	$(MAKE) place-slice
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_LATE_FLOW) do-cts
+	$(SLICE_REPORT) STAGE=cts $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee cts_report.log
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_LATE_FLOW) do-5_1_grt
+	$(SLICE_REPORT) STAGE=grt $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee grt_report.log
+
+$(SLICE_OUT)/layout/final.def: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_REPORT) STAGE=route $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee route_report.log
+	cd $(SLICE_OUT)/layout && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(SLICE_MACRO_LEFS)" DEF=final.def IMAGE=routed_full.png WIDTH=1600 \
+	  $(OPENROAD_GUI_EXE) -exit $(FLOW_DIR)/scripts/picture.tcl
+	$(MAGICK) $(SLICE_OUT)/layout/routed_full.png -resize x800 $(SLICE_OUT)/layout/routed.png
+
+cts-slice: require-tools $(SLICE_RESULTS)/4_cts.odb
+
+route-slice: require-tools $(SLICE_OUT)/layout/final.def
 
 # Decoder
 

@@ -1,15 +1,23 @@
 Layout runs
 ===========
 
-Each run below was made with ``make -C flow place-slice`` or
-``place-decoder`` at the state of ``flow/`` named in its record. Timing is
-read after placement at the slow corner (SS, 0.63 V, 100 C) with the
-project's SDC in func mode and ideal clocks, and again after a global route
-(in brackets). Slack is the worst over all path groups, in ps. Overflow is
+Each run below was made with ``make -C flow`` (``place-slice``,
+``cts-slice``, ``route-slice`` or ``place-decoder``) at the state of
+``flow/`` named in its record. Timing is read after placement at the slow
+corner (SS, 0.63 V, 100 C) with the project's SDC in func mode and ideal
+clocks, and again after a global route (in brackets). Slack is the worst over all path groups, in ps. Overflow is
 the global router's total at a routing adjustment of 0.3 on every layer,
 which it reports against the reduced capacity. Instances include taps,
 memories and slices, and area is the placed design area with its
 utilization. A dash marks a figure that was not kept.
+
+From slice-29 on, the first figures are read after the clock tree and its
+repair, with propagated clocks, setup at the slow corner and hold at the
+fast one, and the bracketed ones after the global route stage and its
+repair. Overflow is then that of the stage's first global route, at the
+same adjustment. Instances and area are read after the global route where
+it ran, and a routed run names the violations that the detailed router
+left.
 
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 run            level    stage reached          WNS               TNS                  hold   overflow  instances  area (um2)
@@ -43,6 +51,16 @@ slice-25       slice    placed                 33.8 (-902.8)     0 (-55,648)    
 slice-26       slice    placed                 37.1 (-53.3)      0 (-395)             -9.5   2,574     71,510     20,865 (63%)
 slice-27       slice    placed                 35.0 (-33.2)      0 (-202)             -9.5   5,047     72,189     20,940 (64%)
 slice-28       slice    placed                 29.9 (-3.2)       0 (-9)               -9.3   3,189     71,473     20,866 (63%)
+slice-29       slice    clock tree             19.9 (--)         0 (--)               -70.7  --        87,034     22,295 (68%)
+slice-30       slice    pin access failed      27.9 (--)         0 (--)               9.7    --        80,766     21,756 (66%)
+slice-31       slice    routed, 753 errors     26.9 (12.7)       0 (0)                9.9    5,589     83,647     22,023 (67%)
+slice-32       slice    routed, 752 errors     27.0 (10.5)       0 (0)                8.8    5,051     84,734     22,135 (67%)
+slice-33       slice    routed, 822 errors     9.9 (8.3)         0 (0)                9.5    5,506     80,208     21,653 (66%)
+slice-34       slice    routed, 867 errors     17.5 (30.0)       0 (0)                9.9    4,085     83,360     22,114 (67%)
+slice-35       slice    routed, 16 errors      26.0 (16.2)       0 (0)                10.0   2,817     84,176     22,100 (67%)
+slice-36       slice    routed, 1 error        22.3 (35.9)       0 (0)                10.0   2,703     85,065     22,144 (67%)
+slice-37       slice    routed                 24.1 (10.6)       0 (0)                9.9    3,868     82,383     21,953 (67%)
+slice-38       slice    routed                 32.7 (0.4)        0 (0)                9.5    3,750     81,740     21,882 (66%)
 decoder-1      decoder  power grid failed      --                --                   --     --        --         --
 decoder-2      decoder  placed                 -298.0 (-289.8)   -231,626 (-152,919)  56.2   256       123,201    --
 decoder-3      decoder  placed                 -261.5 (-257.7)   -84,670 (-68,473)    60.3   256       122,368    220,173 (65%)
@@ -111,6 +129,24 @@ slice-27     slice-19 with the barred cells set before the floorplan step's
              repair, which had put in about 2,000 xp cells
 slice-28     slice-27 with a 6.2 um strip, the current state, picture in
              ``pictures/slice-28.png``
+slice-29     first clock tree, with both corners and repair after it, memory
+             clock pins on the nearest leaf nets (``slice-29.rst``)
+slice-30     SLVT tree buffers, a clock buffer for each memory, hold buffers
+             up to 40% of the instances and slew repaired after them, the
+             current state; the global route finds no access to 6,158
+             memory pins (``slice-31.rst``)
+slice-31     as slice-30 on a floorplan changed in the build folder alone,
+             with the memories on the M4 tracks and the core one row taller,
+             up to slice-38 (``slice-31.rst``)
+slice-32     the memories' power grid at a halo of 0
+slice-33     delay cells freed for the hold repair after the tree
+slice-34     regions for the check banks' wrappers beside their pins
+slice-35     memory pin edges on one phase of the M3 and M5 tracks
+slice-36     gaps of 0.08 um in the regfile stacks, 0.048 um between the
+             priors
+slice-37     0.096 um between the priors, the first routed slice, picture in
+             ``pictures/slice-37.png``
+slice-38     memory clock buffers fed one tree level higher
 decoder-1    first decoder run, stopped in the power grid (``decoder-1.rst``)
 decoder-2    flops swapped to their scan twins but not stitched, views of slice-3
 decoder-3    new decoder netlist, views of slice-4
@@ -153,10 +189,10 @@ doubled, with the worst path now from ``corr_ready``. The top's figures move
 this much with any small change, so they show where the long paths are
 rather than how close the top is.
 
-None of these runs went past placement, so nothing was read after a clock
-tree, hold repair or detailed routing. On the placed databases of slice-8
-and decoder-10 the power grid check finds every shape of VDD and VSS (and
-VDDA and VSSA at the top) connected. ``signoff run --early`` on slice-10's
+Up to slice-28 no run went past placement, so nothing was read after a
+clock tree, hold repair or detailed routing. On the placed databases of
+slice-8 and decoder-10 the power grid check finds every shape of VDD and
+VSS (and VDDA and VSSA at the top) connected. ``signoff run --early`` on slice-10's
 DEF passed everything it judges (lock, the tap rule, exceptions,
 constrained and sdc), and so did the same run on slice-28's. On slice-8's
 DEF the same run had failed only the sdc items, for port budgets that

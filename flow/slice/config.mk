@@ -42,3 +42,31 @@ export SKIP_REPORT_METRICS = 1
 
 # setup repair, held well under the project's SLVT limit of 35% of the cells
 export SLVT_LIMIT_PERCENT = 20
+
+# Clock tree
+# Placement is timed at the slow corner alone, as CI runs it. The Makefile
+# sets BOTH_CORNERS for the clock tree and routing, which load the fast
+# corner too and repair hold there. The hold margin covers the 4 to 6 ps by
+# which flat timing of the decoder reads hold inside a slice worse.
+ifeq ($(BOTH_CORNERS),1)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+endif
+# SLVT tree buffers keep the insertion within the tree's budget of about
+# 250 ps (RVT gave 300 to 320 ps), for about 900 cells.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# one buffer for each memory's clock pins, which load 25 fF each
+export MEMORY_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_settings.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export TREE_SDC_FILE = $(SLICE_SDC)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Global route
+# The route goes on past overflow against the reduced capacity, which the
+# M6 crossings always show, so that its timing and overflow can be read.
+# Whether any gcell edge is short of real tracks is judged from its log.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_settings.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

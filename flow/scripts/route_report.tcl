@@ -1,0 +1,129 @@
+# Readout of the slice after the clock tree, the global route or the detailed route
+
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS)
+set stage $::env(STAGE)
+set_thread_count $::env(OMP_NUM_THREADS)
+
+define_corners slow fast
+# The platform's releases of the cell libraries, as the flow reads them. The
+# folder also holds a later SIMPLE_RVT_FF, which differs in delays.
+foreach {corner tag} {slow SS fast FF} {
+  set libs [glob $platform/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE}_*VT_${tag}_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_*VT_${tag}_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_*VT_${tag}_nldm_220123.lib]
+  foreach lib [lsort $libs] {
+    read_liberty -corner $corner $lib
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+switch $stage {
+  cts {
+    read_db $results/4_cts.odb
+    read_sdc $results/4_cts.sdc
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    write_def cts.def
+  }
+  grt {
+    read_db $results/5_1_grt.odb
+    read_sdc $results/5_1_grt.sdc
+    source $platform/setRC.tcl
+    estimate_parasitics -global_routing
+    write_def global_route.def
+  }
+  route {
+    read_db $results/5_route.odb
+    read_sdc $results/5_route.sdc
+    source $platform/setRC.tcl
+    write_def routed.def
+    set violations 0
+    set drc [open $::env(REPORTS)/5_route_drc.rpt]
+    while {[gets $drc line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
+    }
+    close $drc
+    puts "route: $violations violations left by the router"
+
+    # Extraction refuses a layout with shorts, so the estimate from the
+    # global routes stands in for it and is named as such.
+    if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+      puts "route: no extraction ($message), timing from the global routes"
+      estimate_parasitics -global_routing
+    }
+  }
+  default {
+    error "route_report: unknown stage $stage"
+  }
+}
+set_propagated_clock [all_clocks]
+
+# clock tree at the slow corner: late arrival with derates, and slew
+report_clock_latency -corner slow -digits 1
+set arrivals [dict create registers {} memories {}]
+set worst_slew 0
+set worst_pin ""
+set over 0
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {[string match ICG* $cell]} {
+    continue
+  }
+  dict lappend arrivals [expr {[string match fake* $cell] ? "memories" : "registers"}] \
+    [get_property $pin arrival_max_rise]
+  set slew [get_property $pin slew_max]
+  if {$slew > 60} {
+    incr over
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+dict for {kind times} $arrivals {
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "$stage: %d %s clocked at %.1f to %.1f ps, mean %.1f, spread %.1f" [llength $times] $kind \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+puts [format "$stage: clock pin slew at most %.1f ps (%s), %d pins over 60 ps" $worst_slew $worst_pin $over]
+
+# timing
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 > timing_setup_$stage.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > timing_hold_$stage.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > electrical_$stage.rpt
+puts "$stage:"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+puts "$stage: instances [llength [[ord::get_db_block] getInsts]]"
+
+if {$stage eq "grt"} {
+  set lefs {}
+  foreach lib $::env(MACRO_LIBS) {
+    lappend lefs --lef $platform/lef/[file rootname [file tail $lib]].lef
+  }
+  set usage [exec python3 [file join [file dirname [info script]] column_usage.py] \
+    global_route.def $results/route.guide {*}$lefs]
+  puts $usage
+  set report [open column_usage_grt.txt w]
+  puts $report $usage
+  close $report
+}
+
+# Only a clean route is the final layout.
+if {$stage eq "route"} {
+  if {$violations > 0} {
+    error "route: $violations violations left, final.def not written"
+  }
+  write_def final.def
+}
