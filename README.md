@@ -66,8 +66,13 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 
 - Mutation survivors that no port shows, each explained in `runs/mutants.rst`.
-- Clock trees, routing, GDS, hand-off views, and every sign-off check that
-  needs them. The top's global route is short of tracks on 269 gcell edges
+- The slice's clock tree is built (slice-30: 201 to 225 ps of insertion,
+  24 ps of skew, clock-pin slew at most 49.5 ps at the slow corner), and a
+  trial floorplan with every memory on the routing grid routed with no
+  router violation (slice-37), but hold misses by 27.4 ps at the fast corner
+  after extraction, with no repair after routing yet. The top has no clock
+  tree or routing.
+- GDS, hand-off views, and every sign-off check that needs a routed level. The top's global route is short of tracks on 269 gcell edges
   in the spine beside the middle row, and M6 over the slice's posterior
   column runs at 67% against the plan's 60%.
 - Project checks not written yet: flat timing across both levels, scan shift
