@@ -26,8 +26,8 @@ MIN_TAPPED_ROW = 14.0
 # and the hold buffers of later steps are legalized into it
 HOLD_STRIP = 60 * SITE_WIDTH
 
-# strip beside the posterior column that holds its wrappers and write register
-POSTERIOR_STRIP = HOLD_STRIP + 3.0
+# strip beside a memory column's pins that holds its wrappers
+WRAPPER_STRIP = HOLD_STRIP + 3.0
 
 # track grid of the platform (offset, pitch) for pins
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064),
@@ -260,6 +260,94 @@ SLICE_GROUPS = [
     ("schedule", "fakeram7_256x32", 1),
 ]
 
+# Stacked memories abut where their height is a whole number of M4 pitches
+# (the check banks, and the low prior on check bank 1). Otherwise they stand
+# at least this far apart, and so do the two priors: regfiles 0.032 um apart
+# and priors 0.048 um apart or abutting broke the M4 spacing between their
+# edge shapes, while 0.08 um routed clean (slice-31 to slice-37).
+STACK_GAP = 0.08
+
+# placement regions beside the pin edges, for the wrappers of each column
+WRAPPER_REGIONS = [
+    ("posterior_strip", "posterior", ["u_posterior_*", "write_data*"]),
+    ("check0_strip", "check0", ["u_check_0_*"]),
+    ("check1_strip", "check1", ["u_check_1_*"]),
+]
+
+
+def snap_to(value, step, phase=0.0, mode="up"):
+    turns = round((value - phase) / step, 6)
+    turns = {"up": math.ceil, "down": math.floor, "near": round}[mode](turns)
+    return round(phase + turns * step, 4)
+
+
+def nanometres(value):
+    return round(value * 1000)
+
+
+def read_track_grid(platform):
+    """Track offset and pitch by layer and axis, as the flow's make_tracks script makes them."""
+    grid = {}
+    for line in (platform / "openRoad" / "make_tracks.tcl").read_text().splitlines():
+        words = line.split()
+        if words[:1] != ["make_tracks"] or words[1] in grid:
+            continue
+        options = dict(zip(words[2::2], words[3::2]))
+        grid[words[1]] = {axis: (float(options[f"-{axis}_offset"]), float(options[f"-{axis}_pitch"]))
+                          for axis in ("x", "y")}
+
+    # the routing pitches of the technology LEF must agree
+    tech = sorted((platform / "lef").glob("asap7_tech_*.lef"))
+    if len(tech) != 1:
+        raise SystemExit(f"floorplan: one technology LEF expected, found {tech}")
+    layer, pitches = None, {}
+    for line in tech[0].read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            layer = words[1]
+        elif layer and words[:1] == ["DIRECTION"]:
+            pitches[layer] = [words[1]]
+        elif layer in pitches and words[:1] == ["PITCH"]:
+            pitches[layer].append(float(words[1]))
+    for name in ("M3", "M4", "M5", "M6"):
+        direction, pitch = pitches[name][:2]
+        axis = "x" if direction == "VERTICAL" else "y"
+        if nanometres(grid[name][axis][1]) != nanometres(pitch):
+            raise SystemExit(f"floorplan: {name} tracks every {grid[name][axis][1]} um, "
+                             f"the technology LEF says {pitch} um")
+
+    # pins are written on the same grid
+    for name in ("M4", "M6"):
+        if tuple(map(nanometres, TRACKS[name])) != tuple(map(nanometres, grid[name]["y"])):
+            raise SystemExit(f"floorplan: pin tracks of {name} {TRACKS[name]} differ from the "
+                             f"platform's {grid[name]['y']}")
+    return grid
+
+
+def read_pin_phase(path, layer, pitch):
+    """Offset of the signal pins' centres within a track pitch, and the x of their edge."""
+    phases, edges = set(), set()
+    pin = shape_layer = None
+    use = "SIGNAL"
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin, use, shape_layer = words[1], "SIGNAL", None
+        elif pin and words[:1] == ["USE"]:
+            use = words[1]
+        elif pin and words[:1] == ["LAYER"]:
+            shape_layer = words[1]
+        elif pin and words[:1] == ["RECT"] and use == "SIGNAL" and shape_layer == layer:
+            x0, y0, x1, y1 = map(float, words[1:5])
+            phases.add(nanometres((y0 + y1) / 2) % nanometres(pitch))
+            edges.add(x0)
+        elif pin and words[:2] == ["END", pin]:
+            pin = None
+    if len(phases) != 1 or len(edges) != 1:
+        raise SystemExit(f"floorplan: {path} has {layer} pins at phases {sorted(phases)} nm "
+                         f"and edges {sorted(edges)}, one of each expected")
+    return phases.pop() / 1000, edges.pop()
+
 
 def slice_floorplan(args):
     platform = Path(args.platform)
@@ -287,23 +375,70 @@ def slice_floorplan(args):
     prior_low = sizes["fakeram7_64x256"]
     prior_high = sizes["fakeram7_128x64"]
     schedule = sizes["fakeram7_256x32"]
+    ox, oy = MARGIN_X, MARGIN_Y
+
+    # Memory grid. Every signal pin of the memories is an M4 square, and pin
+    # access finds none of them unless the origin puts it on an M4 track.
+    tracks = read_track_grid(platform)
+    m4_offset, m4_pitch = tracks["M4"]["y"]
+    y_phase = {}
+    for master in sorted(hard):
+        phase, edge = read_pin_phase(platform / "lef" / f"{master}.lef", "M4", m4_pitch)
+        if edge != 0.0:
+            raise SystemExit(f"floorplan: {master} pins at x = {edge}, the west edge expected")
+        y_phase[master] = (m4_offset - phase) % m4_pitch
+
+    def on_grid(y, master, mode="up"):
+        return snap_to(y, m4_pitch, y_phase[master], mode)
+
+    def stack_pitch(height):
+        if nanometres(height) % nanometres(m4_pitch) == 0:
+            return height
+        return snap_to(height + STACK_GAP, m4_pitch)
+
+    # Pin edges all lie on check bank 0's phase of the M3 and M5 grids. On
+    # other phases the router reached the pins through a V4 via whose M4
+    # landing came within 9 nm of the macro's M4 rails (slice-31, slice-35).
+    edge_period = math.lcm(nanometres(tracks["M3"]["x"][1]),
+                           nanometres(tracks["M5"]["x"][1])) / 1000
+    edge_phase = ox + rf_width
+
+    def on_edge_phase(x, width):
+        return round(snap_to(x + width, edge_period, edge_phase, "near") - width, 4)
 
     # column stacks set the height
-    posterior_height = 8 * rf64_height
-    check_height = 6 * rf128_height
-    varstore_height = 9 * rf64_height
+    rf64_pitch = stack_pitch(rf64_height)
+    rf128_pitch = stack_pitch(rf128_height)
+    posterior_height = round(7 * rf64_pitch + rf64_height, 4)
+    check_height = round(5 * rf128_pitch + rf128_height, 4)
+    varstore_height = round(8 * rf64_pitch + rf64_height, 4)
+    y_check = on_grid(oy, "fakeregfile_128x64")
+    y_schedule = on_grid(oy, "fakeram7_256x32")
+    y_prior_low = on_grid(y_check + check_height, "fakeram7_64x256")
+    y_prior_high = on_grid(y_prior_low + prior_low[1] + STACK_GAP, "fakeram7_128x64")
+    # the posterior stack and the variable store are snapped from their own ends, losing up to a pitch
     stacks = {
-        "posterior and schedule": posterior_height + schedule[1],
-        "check banks and priors": check_height + prior_low[1] + prior_high[1],
-        "variable store": varstore_height,
+        "posterior and schedule": (y_schedule - oy + schedule[1] + STACK_GAP + m4_pitch
+                                   + posterior_height),
+        "check banks and priors": y_prior_high + prior_high[1] - oy,
+        "variable store": varstore_height + m4_pitch,
     }
-    core_height = snap_up(max(stacks.values()), 2 * ROW_HEIGHT)
+
+    # The width and the variable store's place follow from the stacks as
+    # drawn, without the grid. The grid then adds a row on top when the
+    # stacks need it (270.27 um for 270 um of check banks and priors, since
+    # the core starts half an M4 pitch off the grid).
+    drawn_height = snap_up(max(8 * rf64_height + schedule[1],
+                               6 * rf128_height + prior_low[1] + prior_high[1],
+                               9 * rf64_height), 2 * ROW_HEIGHT)
+    core_height = max(drawn_height, snap_up(max(stacks.values()), ROW_HEIGHT))
+    core_top = round(oy + core_height, 4)
 
     # width from the area at the target utilization
     core_width = 120.0
     for _ in range(20):
-        taps = tap_area(core_width, core_height, sizes, 5)
-        core_width = snap_up((cells + macros + taps) / UTILIZATION / core_height, SITE_WIDTH)
+        taps = tap_area(core_width, drawn_height, sizes, 5)
+        core_width = snap_up((cells + macros + taps) / UTILIZATION / drawn_height, SITE_WIDTH)
 
     # Slabs keep tapped rows of at least 14 um between the columns. The check
     # banks stand west of the posteriors, so that the posterior read and write
@@ -318,34 +453,39 @@ def slice_floorplan(args):
     utilization = (cells + macros + taps) / (core_width * core_height)
     rest = core_width - 4 * rf_width - slab1 - slab2
     slab3 = round(math.floor(round(rest / 2 / SITE_WIDTH, 6)) * SITE_WIDTH, 4)
-    slab4 = round(rest - slab3, 4)
 
-    # columns west to east, in core coordinates
-    x_check0 = 0.0
-    x_check1 = round(x_check0 + rf_width + slab1, 4)
-    x_posterior = round(x_check1 + rf_width + slab2, 4)
-    x_varstore = round(x_posterior + rf_width + slab3, 4)
-    y_posterior = round(core_height - posterior_height, 4)
-    y_varstore = round((core_height - varstore_height) / 2, 4)
-    y_prior_low = round(check_height, 4)
-    y_prior_high = round(core_height - prior_high[1], 4)
+    # columns west to east, then each moved to the nearest pin edge phase
+    x_check0 = ox
+    x_check1 = on_edge_phase(x_check0 + rf_width + slab1, rf_width)
+    x_posterior = on_edge_phase(x_check0 + 2 * rf_width + slab1 + slab2, rf_width)
+    x_varstore = on_edge_phase(x_check0 + 3 * rf_width + slab1 + slab2 + slab3, rf_width)
+    slabs = [round(x_check1 - x_check0 - rf_width, 4), round(x_posterior - x_check1 - rf_width, 4),
+             round(x_varstore - x_posterior - rf_width, 4),
+             round(ox + core_width - x_varstore - rf_width, 4)]
+
+    y_posterior = on_grid(core_top - posterior_height, "fakeregfile_64x64", "down")
+    y_varstore = on_grid(oy + (drawn_height - 9 * rf64_height) / 2, "fakeregfile_64x64")
+    if y_posterior < y_schedule + schedule[1] + STACK_GAP:
+        raise SystemExit("floorplan: the posterior stack does not clear the schedule memory")
 
     die_width = round(core_width + 2 * MARGIN_X, 4)
     die_height = round(core_height + 2 * MARGIN_Y, 4)
-    ox, oy = MARGIN_X, MARGIN_Y
 
     placements = [
         # group, x, y0, pitch, orientation, width, height
-        ("posterior", x_posterior, y_posterior, rf64_height, "MY", rf_width, posterior_height),
-        ("check0", x_check0, 0.0, rf128_height, "MY", rf_width, check_height),
-        ("check1", x_check1, 0.0, rf128_height, "MY", rf_width, check_height),
-        ("varstore", x_varstore, y_varstore, rf64_height, "MY", rf_width, varstore_height),
+        ("posterior", x_posterior, y_posterior, rf64_pitch, "MY", rf_width, posterior_height),
+        ("check0", x_check0, y_check, rf128_pitch, "MY", rf_width, check_height),
+        ("check1", x_check1, y_check, rf128_pitch, "MY", rf_width, check_height),
+        ("varstore", x_varstore, y_varstore, rf64_pitch, "MY", rf_width, varstore_height),
         ("prior_low", round(x_check1 + rf_width - prior_low[0], 4), y_prior_low, 0.0, "MY")
         + prior_low,
         ("prior_high", round(x_check1 + rf_width - prior_high[0], 4), y_prior_high, 0.0, "MY")
         + prior_high,
-        ("schedule", x_posterior, 0.0, 0.0, "MY") + schedule,
+        ("schedule", x_posterior, y_schedule, 0.0, "MY") + schedule,
     ]
+    for name, x, y0, pitch, orient, width, height in placements:
+        if y0 + height > core_top + 1e-6:
+            raise SystemExit(f"floorplan: {name} ends at {y0 + height:.3f} um, above the core")
 
     # macro Tcl
     tcl = ["# Slice macro placement written by floorplan.py", "", MACRO_PROCS]
@@ -359,26 +499,27 @@ def slice_floorplan(args):
             master, count = groups[name]
             query = f"[macros_by_count {master} {count}]"
         tcl.append(f"# {name}")
-        tcl.append(f"place_stack {query} {ox + x:.3f} {oy + y0:.3f} {pitch:.3f} {orient}")
+        tcl.append(f"place_stack {query} {x:.3f} {y0:.3f} {pitch:.3f} {orient}")
         tcl.append("")
 
     tcl.append("# hold-buffer room on the pin edges")
     for name, x, y0, pitch, orient, width, height in placements:
         x0 = x + width if orient == "MY" else x - HOLD_STRIP
-        if x0 >= 0:
-            tcl.append(f"create_blockage -region {{{ox + x0:.3f} {oy + y0:.3f} "
-                       f"{ox + x0 + HOLD_STRIP:.3f} {oy + y0 + height:.3f}}} -soft")
+        if x0 >= ox:
+            tcl.append(f"create_blockage -region {{{x0:.3f} {y0:.3f} "
+                       f"{x0 + HOLD_STRIP:.3f} {y0 + height:.3f}}} -soft")
     Path(args.out, "macros.tcl").write_text("\n".join(tcl) + "\n")
 
-    # The posterior wrappers and the write register are held in a strip
-    # beside their column's pins. Left free, global placement spread most of
-    # them west of the column, and the read and write data then crossed it
-    # twice.
-    x_strip = ox + x_posterior + rf_width
-    regions = ["# Slice placement regions written by floorplan.py", "", REGION_PROC,
-               f"place_region posterior_strip {{{x_strip:.3f} {oy + y_posterior:.3f} "
-               f"{x_strip + POSTERIOR_STRIP:.3f} {oy + core_height:.3f}}} "
-               "{u_posterior_* write_data*}"]
+    # The wrappers are held in a strip beside their column's pins. Left free,
+    # global placement spread most of the posterior wrappers west of the
+    # column, and the read and write data then crossed it twice.
+    columns = {p[0]: p for p in placements}
+    regions = ["# Slice placement regions written by floorplan.py", "", REGION_PROC]
+    for region, column, patterns in WRAPPER_REGIONS:
+        _, x, y0, _, _, width, height = columns[column]
+        regions.append(f"place_region {region} {{{x + width:.3f} {y0:.3f} "
+                       f"{x + width + WRAPPER_STRIP:.3f} {y0 + height:.3f}}} "
+                       f"{{{' '.join(patterns)}}}")
     Path(args.out, "regions.tcl").write_text("\n".join(regions) + "\n")
 
     # pins on the east edge: lane k beside posterior lane k
@@ -390,7 +531,7 @@ def slice_floorplan(args):
     pins = []
     placed = set()
     for lane in range(LANES):
-        low = oy + y_posterior + lane * lane_pitch + 0.1
+        low = y_posterior + lane * lane_pitch + 0.1
         high = low + lane_pitch - 0.2
         outputs = lmin[lane * LMIN_BITS:(lane + 1) * LMIN_BITS] + [hd[lane]]
         inputs = gmin[lane * GMIN_BITS:(lane + 1) * GMIN_BITS]
@@ -401,7 +542,7 @@ def slice_floorplan(args):
         placed.update(outputs + inputs)
     # scan chain i runs in the i-th horizontal stripe, so its pins sit at that height
     used = {round(y, 3) for _, layer, _, y in pins if layer == "M4"}
-    free = [y for y in track_slots("M4", oy + 1.0, oy + core_height - 1.0, 2)
+    free = [y for y in track_slots("M4", oy + 1.0, core_top - 1.0, 2)
             if all(abs(y - u) > 0.05 for u in used)]
     scan_in, scan_out = bits(ports, "scan_in"), bits(ports, "scan_out")
     chains = len(scan_in)
@@ -414,7 +555,7 @@ def slice_floorplan(args):
             placed.add(name)
 
     # the clock enters at mid-height, between lanes 31 and 32, for a balanced tree
-    middle = oy + y_posterior + LANES // 2 * lane_pitch
+    middle = y_posterior + LANES // 2 * lane_pitch
     pins.append(("clk", "M4", die_width, min(track_slots("M4", middle - 0.1, middle + 0.1, 1),
                                               key=lambda y: abs(y - middle))))
     placed.add("clk")
@@ -423,8 +564,8 @@ def slice_floorplan(args):
         if port in ("VDD", "VSS"):
             continue
         others += [b for b in bits(ports, port) if b not in placed]
-    band = (track_slots("M4", oy + 2.0, oy + y_posterior - 2.0, 2) +
-            track_slots("M4", oy + y_posterior + posterior_height + 2.0, oy + core_height - 2.0, 2))
+    band = (track_slots("M4", oy + 2.0, y_posterior - 2.0, 2) +
+            track_slots("M4", y_posterior + posterior_height + 2.0, core_top - 2.0, 2))
     band = [y for y in band if all(abs(y - u) > 0.05 for _, layer, _, u in pins if layer == "M4")]
     for name, y in zip(others, spread(band, len(others))):
         pins.append((name, "M4", die_width, y))
@@ -435,28 +576,30 @@ def slice_floorplan(args):
         "# Slice outline written by floorplan.py\n"
         f"export ASAP7_USE_VT = {' '.join(threshold_flavours(masters))}\n"
         f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n"
-        f"export CORE_AREA = {ox:.3f} {oy:.3f} {ox + core_width:.3f} {oy + core_height:.3f}\n")
+        f"export CORE_AREA = {ox:.3f} {oy:.3f} {ox + core_width:.3f} {core_top:.3f}\n")
 
     settings = {
         "design": args.top,
         "die": [0.0, 0.0, die_width, die_height],
-        "core": [ox, oy, ox + core_width, oy + core_height],
+        "core": [ox, oy, ox + core_width, core_top],
         "utilization_pct": round(100 * UTILIZATION, 1),
         "estimated_utilization_pct": round(100 * utilization, 2),
         "cell_area_um2": round(cells, 1),
         "macro_area_um2": round(macros, 1),
         "tap_area_um2": round(taps, 1),
         "stacks_um": stacks,
-        "slabs_um": [slab1, slab2, slab3, slab4],
+        "slabs_um": slabs,
         "routing_layers": ["M1", "M6"],
         "pin_layers": ["M4", "M6"],
         "pin_edge": "east",
-        "macros": [{"group": p[0], "x": round(ox + p[1], 4), "y": round(oy + p[2], 4),
-                    "orientation": p[4]} for p in placements],
+        "macros": [{"group": p[0], "x": p[1], "y": p[2], "orientation": p[4]}
+                   for p in placements],
         "macro_orientation": {"fakeregfile_64x64": "MY", "fakeregfile_128x64": "MY",
                               "fakeram7_256x32": "MY", "fakeram7_64x256": "MY",
                               "fakeram7_128x64": "MY"},
-        "lanes": {"first_y": oy + y_posterior, "pitch": lane_pitch,
+        "memory_grid_um": {"y_pitch": m4_pitch, "pin_edge_period": edge_period,
+                           "pin_edge_phase": edge_phase, "stack_gap": STACK_GAP},
+        "lanes": {"first_y": y_posterior, "pitch": lane_pitch,
                   "lmin_bits": LMIN_BITS, "gmin_bits": GMIN_BITS},
     }
     Path(args.out, "settings.json").write_text(json.dumps(settings, indent=2) + "\n")
@@ -464,8 +607,10 @@ def slice_floorplan(args):
           f"{die_height:.3f} um")
     print(f"  cells {cells:.0f} um2 (flops as scan twins), macros {macros:.0f} um2, "
           f"taps about {taps:.0f} um2, utilization {100 * utilization:.1f}%")
-    print(f"  slabs {slab1} {slab2} {slab3} {slab4} um; stacks " +
+    print(f"  slabs {' '.join(str(s) for s in slabs)} um; stacks " +
           ", ".join(f"{k} {v:.1f}" for k, v in stacks.items()))
+    print(f"  memories on the M4 grid in y, pin edges at {edge_phase:.3f} um modulo "
+          f"{edge_period:.3f} um")
 
 
 # Decoder

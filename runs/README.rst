@@ -61,6 +61,8 @@ slice-35       slice    routed, 16 errors      26.0 (16.2)       0 (0)          
 slice-36       slice    routed, 1 error        22.3 (35.9)       0 (0)                10.0   2,703     85,065     22,144 (67%)
 slice-37       slice    routed                 24.1 (10.6)       0 (0)                9.9    3,868     82,383     21,953 (67%)
 slice-38       slice    routed                 32.7 (0.4)        0 (0)                9.5    3,750     81,740     21,882 (66%)
+slice-39       slice    routed                 16.2 (-57.7)      0 (-58)              10.0   4,123     84,708     22,147 (67%)
+slice-40       slice    routed                 25.4 (7.2)        0 (0)                8.6    3,657     82,740     22,004 (67%)
 decoder-1      decoder  power grid failed      --                --                   --     --        --         --
 decoder-2      decoder  placed                 -298.0 (-289.8)   -231,626 (-152,919)  56.2   256       123,201    --
 decoder-3      decoder  placed                 -261.5 (-257.7)   -84,670 (-68,473)    60.3   256       122,368    220,173 (65%)
@@ -147,6 +149,11 @@ slice-36     gaps of 0.08 um in the regfile stacks, 0.048 um between the
 slice-37     0.096 um between the priors, the first routed slice, picture in
              ``pictures/slice-37.png``
 slice-38     memory clock buffers fed one tree level higher
+slice-39     the floorplan of slice-37 written by ``floorplan.py``, with the
+             width taken from the taller core (``slice-39.rst``)
+slice-40     width and variable store from the drawn height, the memories
+             where slice-37 had them, the current state, picture in
+             ``pictures/slice-40.png``
 decoder-1    first decoder run, stopped in the power grid (``decoder-1.rst``)
 decoder-2    flops swapped to their scan twins but not stitched, views of slice-3
 decoder-3    new decoder netlist, views of slice-4

@@ -148,3 +148,14 @@ Still open
   in the worst 10 um band, against the plan's 60%.
 * No timing views were written after the tree, and neither sign-off nor
   the equivalence check was run on a routed slice.
+
+Correction
+----------
+
+The readout after the route extracted the wires but did not hand them to
+the timer, so the routed figures above (+67.8 ps setup, -27.4 ps hold, and a
+clock tree 100 ps faster than estimated) are for a slice with no wire
+parasitics. The readout now passes ``-for_timing``; on slice-40, the same
+floorplan written by ``floorplan.py``, the extracted slice meets setup by
+27.5 ps and hold by 8.7 ps (``slice-39.rst``), so no hold repair after
+routing was needed there.

@@ -53,7 +53,9 @@ switch $stage {
 
     # Extraction refuses a layout with shorts, so the estimate from the
     # global routes stands in for it and is named as such.
-    if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    # -for_timing hands the extracted wires to the timer; without it the
+    # routed slice was timed with no wire parasitics at all.
+    if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing} message]} {
       puts "route: no extraction ($message), timing from the global routes"
       estimate_parasitics -global_routing
     }
