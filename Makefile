@@ -51,7 +51,7 @@ DECODER_NETLIST := $(DECODER_SYNTH)/qldpc_decoder.v
 DECODER_STAMP := $(DECODER_SYNTH)/inputs.$(DECODER_KEY)
 
 .PHONY: synth synth-slice synth-decoder \
-  early early-slice early-decoder bench place-slice place-decoder \
+  early early-slice early-decoder bench place-slice route-slice place-decoder \
   ci test-model check-floorplan clean FORCE
 
 # Synthesis
@@ -113,10 +113,15 @@ place-slice place-decoder: place-%: synth-%
 	@grep -q '^$@:' flow/Makefile || { echo "flow/Makefile has no $@ target yet"; exit 1; }
 	$(MAKE) -C flow $@
 
+# The slice goes on through the clock tree to detailed routing; the target
+# fails on a router violation or on negative slack after extraction.
+route-slice: synth-slice
+	$(MAKE) -C flow route-slice
+
 # Continuous integration
 # Every step runs even if an earlier one fails, so that a run shows how far
 # each level gets, and any failure fails the whole.
-CI_STEPS := test-model bench synth place-slice place-decoder early check-floorplan equiv xcheck
+CI_STEPS := test-model bench synth place-slice route-slice place-decoder early check-floorplan equiv xcheck
 
 ci:
 	passed=0; failed=0; \

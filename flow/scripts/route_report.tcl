@@ -109,6 +109,16 @@ report_tns -min -digits 1
 report_design_area
 puts "$stage: instances [llength [[ord::get_db_block] getInsts]]"
 
+# A routed slice with negative slack fails its make target, so that CI stops
+# on it as it does on router violations.
+if {$stage eq "route"} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  if {$setup < 0 || $hold < 0} {
+    error [format "route: negative slack after extraction, setup %.1f ps, hold %.1f ps" $setup $hold]
+  }
+}
+
 if {$stage eq "grt"} {
   set lefs {}
   foreach lib $::env(MACRO_LIBS) {
