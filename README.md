@@ -16,17 +16,17 @@ slices in two columns around the spine, the PLL against the north edge.
 
 ## Targets and results
 
-The layout figures come from runs slice-28 and decoder-16, made on the RTL
-and flow of commit ff396e5; the bench, mutation and synthesis figures were
-measured on commit cd2fbf6, whose RTL is the same. `runs/README.rst` has the
-run table. The
-layout has reached placement and a trial global route at both levels; no
-level has a clock tree or routing yet, so no sign-off figure exists and the
-design is **not signed off**.
+Each figure names the run that made it. The layout runs (slice-28,
+slice-40, decoder-16) used the RTL of commit cd2fbf6, slice-40 the slice
+floorplan of commit 80e33ef, and decoder-16 the top's flow of commit 12a9c4a;
+the bench, mutation and synthesis figures were measured on commit cd2fbf6.
+`runs/README.rst` has the run table. The slice is routed; the top has
+reached placement and a trial global route. No whole sign-off run has been
+made, so the design is **not signed off**.
 
 | target (specification) | required | measured | source |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps, setup WNS within 37 ps at placement | slice +29.9 ps, top -30.3 ps after placement with ideal clocks; -3.2 and -235.8 ps after a global route | slice-28, decoder-16 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps, setup WNS within 37 ps at placement | slice +23.8 ps placed, +27.5 ps routed and extracted (hold +8.7 ps at the fast corner); top -30.3 ps placed, -235.8 ps at a trial global route | slice-40, decoder-16 |
 | iteration at 64 lanes, full window | at most 450 cycles | 285 cycles (cycle model: 283) | bench run `workload` |
 | lanes per slice (`LANES`) | 32 to 64, planned 64 | 64 | `rtl/qldpc_pkg.sv` |
 | cells | about 335,000 (first estimate) | 6 x 54,980 + 66,761 = 396,641 after synthesis, before layout; the planned sizes are corrected in the specification | `runs/synthesis.rst` |
@@ -36,7 +36,7 @@ design is **not signed off**.
 | outline | about 1 : 2.2, channels at most 12 um | 370.6 x 919.1 um (1 : 2.48), 10 um channels; slice 124.2 x 272.2 um | `flow/README.rst` |
 | routing layers | slices M1 to M6, top M1 to M7 | set in the flow; checked on the placed DEFs | `flow/check_floorplan.py` |
 | PLL keep-out | 10 um, no signal or core strap over it | placement blockage and grid cut-out, checked on the placed DEF | `flow/check_floorplan.py` |
-| insertion delay, skew | 640 ps, 120 ps | no clock tree yet | |
+| insertion delay, skew | 640 ps from the PLL pin, 120 ps, across both levels | slice alone: 201 to 235 ps at the registers (budget 250 ps, 60 ps); no top tree yet | slice-40 |
 | static IR drop | 3% per core rail (1% slice, 2% top), 2% VDDA/VSSA | not measured; a placement estimate gave 1.26% in the slice | `runs/README.rst` |
 | stream budgets | 370 ps syndromes, 330 ps corrections, 590 ps AXI | constrained against the core clock as the locked limits ask; against the forwarded clocks unchecked | `constraints/decoder.sdc` |
 
@@ -66,12 +66,15 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 
 - Mutation survivors that no port shows, each explained in `runs/mutants.rst`.
-- The slice's clock tree is built (slice-30: 201 to 225 ps of insertion,
-  24 ps of skew, clock-pin slew at most 49.5 ps at the slow corner), and a
-  trial floorplan with every memory on the routing grid routed with no
-  router violation (slice-37), but hold misses by 27.4 ps at the fast corner
-  after extraction, with no repair after routing yet. The top has no clock
-  tree or routing.
+- The slice is routed in CI from the committed scripts: clock tree with 201
+  to 235 ps of insertion and 34 ps of spread at the registers, clock-pin
+  slew at most 46.3 ps, no router violation, and +27.5 ps setup and +8.7 ps
+  hold after extraction (slice-40; the slow corner for setup, the fast one
+  for hold, in the flow's own timing, not the sign-off command's). M6 over
+  the posterior column runs at 69% of its free tracks against the plan's
+  60%. The top has no clock tree or routing yet; its trial global route
+  misses by 235.8 ps on the centre merge and is short of tracks on 269
+  gcell edges beside the middle row.
 - GDS, hand-off views, and every sign-off check that needs a routed level. The top's global route is short of tracks on 269 gcell edges
   in the spine beside the middle row, and M6 over the slice's posterior
   column runs at 67% against the plan's 60%.
