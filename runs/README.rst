@@ -79,6 +79,14 @@ decoder-13     decoder  placed                 -248.4 (-240.5)   -132,911 (-123,
 decoder-14     decoder  placed                 -372.1 (-261.5)   -69,797 (-63,221)    16.7   917       123,338    220,669 (65%)
 decoder-15     decoder  placed                 -203.8 (-278.3)   -70,793 (-50,728)    17.0   742       122,242    220,618 (65%)
 decoder-16     decoder  placed                 -30.3 (-235.8)    -722 (-17,059)       18.1   831       118,370    220,429 (65%)
+decoder-17     decoder  placed                 -94.7 (-367.4)    -7,324 (-293,154)    19.8   83,197    124,763    220,928 (65%)
+decoder-18     decoder  placed                 -147.8 (-223.8)   -18,398 (-96,298)    16.9   86,659    127,161    221,106 (65%)
+decoder-19     decoder  placed                 -197.1 (-320.1)   -56,836 (-212,892)   15.9   190,432   127,971    221,183 (65%)
+decoder-20     decoder  placed                 -197.2 (-273.4)   -37,645 (-228,976)   17.1   23,496    124,266    220,845 (65%)
+decoder-21     decoder  placed                 -169.4 (-216.4)   -38,395 (-118,235)   17.4   6,045     124,152    220,828 (65%)
+decoder-22     decoder  placed                 -171.3 (-213.3)   -7,506 (-60,619)     16.7   28,402    124,557    221,006 (65%)
+decoder-23     decoder  placed                 -169.4 (-216.4)   -38,395 (-118,235)   17.4   6,045     124,152    220,828 (65%)
+decoder-24     decoder  setup repair failed    --                --                   --     --        --         --
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -179,6 +187,16 @@ decoder-16   setup repair after legalization and the barred cells set before
              the floorplan, as on the slice since slice-28, with the slice of
              slice-28 (``decoder-16.rst``), picture in
              ``pictures/decoder-16.png``
+decoder-17   merge network in regions, C1 and C4 beside each row, C2 and C3 in
+             one centre region (``decoder-17.rst``)
+decoder-18   row merge logic beside its row, centre across the spine
+decoder-19   the centre split into one region for each lane group
+decoder-20   lane group centres sized by their cells at 50% fill
+decoder-21   the same at 35% fill, the current state, picture in
+             ``pictures/decoder-21.png``
+decoder-22   decoder-21 with the outer rows' C2 and row merge logic left free
+decoder-23   decoder-21 with regions of the suggested type, same result
+decoder-24   decoder-21 at 28% fill, SLVT share of 21.6% after the repair
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the
