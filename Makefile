@@ -74,6 +74,7 @@ $(DECODER_STAMP): $(if $(wildcard $(DECODER_NETLIST)),,FORCE)
 
 # Equivalence with the RTL, and the four-state reset check
 include tools/equiv.mk tools/xcheck.mk
+include flow/checks/checks.mk
 
 # Constraint checks on the synthesized netlists
 # Both levels run even if the first fails, here and in the benches.

@@ -1,0 +1,3 @@
+# Placed netlist for the scan shift simulation
+read_db $::env(ODB)
+write_verilog $::env(NETLIST)
