@@ -61,7 +61,8 @@ Closed:
   The four-state reset check passes.
 - Synthesis of both levels, each netlist proved equal to its RTL.
 - Both levels floorplanned and placed at full size, within 37 ps of the
-  period after placement, with scan flops swapped and chains stitched.
+  period after placement, with scan flops swapped and chains stitched; the
+  slice clock tree and detailed routing (below).
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -78,9 +79,10 @@ Open (each stands in `signoff/pending` with its figure):
 - GDS, hand-off views, and every sign-off check that needs a routed level. The top's global route is short of tracks on 269 gcell edges
   in the spine beside the middle row, and M6 over the slice's posterior
   column runs at 67% against the plan's 60%.
-- Project checks not written yet: flat timing across both levels, scan shift
-  simulation, total IR drop, and the stream budgets against the forwarded
-  clocks.
+- Project checks not written yet: flat timing across both levels, total IR
+  drop, and the stream budgets against the forwarded clocks. The scan shift
+  simulation (every chain of both placed levels) and the SLVT share pass
+  (`runs/own-checks.rst`), outside CI.
 - RTL freeze has not been declared.
 
 
