@@ -203,3 +203,81 @@ Second review
        slice and per layer, and local columns follow global order so that
        the readout keeps the user's column order.
      - Case ``unbalanced`` in run ``unbalanced``.
+
+Review of the merge loop change
+-------------------------------
+
+The first top-level layouts showed that the plan's stage list put a row pitch
+of wire (about 270 um, 200 ps after the global route) into the same cycle as
+a merge, whichever side of the pitch the merge stood on (layout runs decoder-16
+to decoder-24). The merge loop was therefore changed: the row merge
+now runs straight behind the slices' port registers into C1 beside the row,
+C1 to C2 and C3 to C4 carry only wire, and the row sends to C2 on a credit.
+The change was reviewed again from the requirements and the specification
+alone, with these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The C1 capture enable combines both slices' valid and tag pins and
+       fans out to the clock gates of all 64 lanes along the 260 um row;
+       with assumed gate delays it needs about 423 ps of the top's 422 ps.
+     - serious
+     - None in the RTL yet. The path is timed at every layout stage; if it
+       misses, the enable is computed in each lane group from its own copy
+       of the port control.
+     - Top layout runs from decoder-25 on.
+   * - M2
+     - The two-way merge now shares the boundary cycle with the slice's
+       output. Taking the old C1 to C2 miss at face value, the merge alone
+       would need up to 680 ps.
+     - serious
+     - None in the RTL yet. If the path misses, the alternative is a
+       per-slice capture in C1, the row merge in C2 beside the row, a lift
+       to C3 and the centre merge in C4 driving the slices' port registers
+       across the pitch.
+     - As M1.
+   * - M3
+     - A slice one layer ahead of its row partner finds its port register
+       still busy when its next record is finished, while the following
+       layer's edges enter the minimum tracker.
+     - serious as written
+     - Already in the RTL: a finished record waits in a spare register and
+       the read side starts no layer while a record is short of the port.
+       The rule is now stated in the specification.
+     - Runs ``workload`` and ``unbalanced``; a case with a long scoreboard
+       stall in one slice of a row is not yet in the testbench.
+   * - M4
+     - Every window runs with epoch 1, so after a stop the first record of
+       the next window can equal the row's last captured tag and be dropped
+       as a repeat, which hangs the decoder.
+     - serious as written
+     - Already in the RTL: the clear after a stop forgets the last tag, and
+       the slice's stop clears ``lmin_valid``. Both are now stated in the
+       specification, and the top never acknowledges a dropped record.
+     - Case ``limit1`` (two windows back to back at iteration limit 1).
+   * - M5
+     - The identity record was given as "position 0", which reads as its
+       tag and would hang a row at an empty position.
+     - minor
+     - The specification now gives write rank 0 and says the identity record
+       is tagged like any other.
+     - Case ``small``.
+   * - M6
+     - The row record, which needs a bit for the winning slice of the row,
+       was not defined.
+     - minor
+     - The specification gives the 19-bit row record.
+     - Bench runs at both levels against the reference model.
+   * - M7
+     - The merge network's flip-flop count was that of the old stage list.
+     - minor
+     - Sizes corrected from the next synthesis.
+     - First synthesis figures in the specification.

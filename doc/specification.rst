@@ -205,7 +205,13 @@ update has issued its last variable-store read; a fourth waits.
 
 A slice emits exactly one local-min record for each of the 24 positions of
 each iteration, in order. For a position at which it has no edge it emits an
-identity record (min1 = min2 = 31, position 0, both parities 0). After the
+identity record (min1 = min2 = 31, write rank 0, both parities 0), tagged
+with that position and the current epoch like any other record. A finished
+record goes to the port register when it is free and otherwise waits in one
+spare record register, and the read side starts a new layer only while at
+most one finished record is short of the port register. A slice that is
+ahead of its row partner therefore waits at S3 and never loses or mixes a
+record. After the
 last edge of an iteration the read side goes on with the next iteration at
 once; those layers write nothing until the top releases their merged
 results.
@@ -278,6 +284,18 @@ bits    field
 17      parity of the hard decisions
 ======  =========================
 
+The row merge (C1) turns the two records of a row into a row record of 19
+bits a lane, the record's fields with bit 16 moved up:
+
+======  ====================================================
+bits    field
+======  ====================================================
+15:0    min1, min2 and rank, as in the slice record
+16      set when the row's lower slice (odd number) gave min1
+17      parity of the Q signs of both slices
+18      parity of the hard decisions of both slices
+======  ====================================================
+
 The merged result is 20 bits a lane (1,280 bits), broadcast to every slice:
 
 ======  ====================================================
@@ -300,8 +318,8 @@ in every slice is five cycles:
 cycle  register                                         where
 =====  ===============================================  =====================
 C0     local-min record (slice port register)           slice, at its pins
-C1     row capture, one record for each slice           spine, beside the row
-C2     row merge of the two slices, registered          spine, middle row
+C1     row merge of the row's two slices, registered    spine, beside the row
+C2     lifted row record                                spine, middle row
 C3     centre merge of the three rows with the          spine, middle row
        syndrome row
 C4     row broadcast register                           spine, beside each row
@@ -314,12 +332,29 @@ min2, the winner's rank and slice, and the XOR of the parities. Each stage
 fires only when all its inputs hold the same position and epoch, and it
 drops any record of a stale epoch.
 
-C1 holds one record for each slice. ``lmin_ready`` is a one-cycle
-acknowledgement of each capture, not a level. A slice keeps its record in its
+The two steps that cross a row pitch (about 270 um, or 200 ps of buffered
+wire at the slow corner) hold no logic: C1 to C2 carries the row's merged
+record up or down the spine to the middle row, and C3 to C4 carries the
+merged result back. Both merges sit next to their inputs, the row merge
+beside the row straight behind the slices' port registers, and the centre
+merge at the middle row. The middle row's record is lifted too, so that all
+three rows reach the centre in the same cycle.
+
+C1 takes the records of both slices of a row in the same cycle, when they
+hold the same tag. ``lmin_ready`` is a one-cycle acknowledgement of that
+capture, sent to both slices, not a level. A slice keeps its record in its
 port register until the acknowledgement arrives, and then presents the next
-one. The top drops a record whose tag equals the one it captured last from
-that slice, since the slice still shows it for two cycles after the capture.
-Two records that follow each other always differ in position or epoch.
+one, so a slice that is ahead of its row partner waits there. The top drops a
+record whose tag equals the one that the row took last, since the slice still
+shows it for two cycles after the capture. Two records that follow each
+other always differ in position or epoch.
+
+A row sends its C1 record to C2 on a credit, so that no control path crosses
+the row pitch twice in one cycle. The credit is a single flag, taken when the
+row sends and given back, registered, when the centre merges the lifted
+record or drops it as stale. The row merge and the lift each take at most one record
+every two cycles, which is far above the rate of one layer in about eleven
+cycles.
 
 The centre merge also decides, for the layer, whether it is satisfied. The top
 keeps that for the iteration and, once every slice has reported the end of
@@ -329,8 +364,13 @@ iteration ``t``.
 
 On a stop the top sends ``ctl_stop``. Every slice drops its outstanding
 layers of iteration ``t + 1`` (which have written nothing), clears its
-scoreboard and queues, and acknowledges. The top then clears the merge
-network, and the new epoch makes any record still in flight stale.
+scoreboard, queues and ``lmin_valid``, and acknowledges. The top then clears
+the merge network, which also forgets each row's last captured tag, and the
+new epoch makes any record still in flight stale. Forgetting the tag matters
+because every window starts with epoch 1 at position 0: a row whose last
+capture before the stop was position 0 of the next iteration would otherwise
+drop the new window's first record as a repeat. The top never acknowledges a
+record that it drops.
 
 
 Hazards and ordering
@@ -441,23 +481,25 @@ Size
 
 ``LANES`` is 64, the planned value, so a block moves through a slice in one
 cycle. The first synthesis of each level (slow corner, every register kept)
-gave these counts, which replace the first estimates of the plan:
+gave these counts, which replace the first estimates of the plan (the top's
+from the synthesis after the merge loop change):
 
 ===============  ===============  ===============  ==========================
-level            first estimate   first synthesis  registers
+level            first estimate   synthesis        registers
 ===============  ===============  ===============  ==========================
-slice            50,000           54,839           19,043
-top              35,000           69,010           23,700
-decoder          335,000          398,000          138,000
+slice            50,000           54,980           19,043
+top              35,000           64,925           20,583
+decoder          335,000          394,805          134,841
 ===============  ===============  ===============  ==========================
 
-The slice is 10% above its estimate. The top is twice its estimate because
-the merge network's C1 to C4 stages hold 64 lanes for six slices (about
-15,700 flip-flops) and the syndrome buffer 3,072; the merge network alone is
-45,000 cells. Hold buffers on the slices' SRAM inputs and the clock trees
-come on top of these figures at layout. ``LANES`` = 32 would halve the
-datapath but double the cycles of an iteration, and the RTL is built for one
-block a cycle, so the sizes are corrected rather than the lane count.
+The slice is 10% above its estimate. The top is nearly twice its estimate
+because the merge network's C1 to C4 stages hold 64 lanes for three rows
+(3 x 1,216 bits in C1 and again in C2, 1,280 in C3 and 3 x 1,280 in C4, about
+12,400 flip-flops with the tags) and the syndrome buffer 3,072; the merge
+network alone is about 37,000 cells. Hold buffers on the slices' SRAM inputs
+and the clock trees come on top of these figures at layout. ``LANES`` = 32
+would halve the datapath but double the cycles of an iteration, and the RTL
+is built for one block a cycle, so the sizes are corrected rather than the lane count.
 
 
 Floorplan

@@ -1,18 +1,40 @@
-// One lane of the centre merge (C3): three row records and the syndrome bit
+// One lane of the centre: the rows' lifted records (C2) and their merge with
+// the syndrome bit (C3)
 module qldpc_spine_centre_lane
   import qldpc_pkg::*;
 #(
   parameter int ROW_BITS = LMIN_BITS + 1
 ) (
+  input  logic [2:0]           lift_clk,
   input  logic                 merge_clk,
-  input  logic [ROW_BITS-1:0]  north,
-  input  logic [ROW_BITS-1:0]  middle,
-  input  logic [ROW_BITS-1:0]  south,
+  input  logic [ROW_BITS-1:0]  north_record,
+  input  logic [ROW_BITS-1:0]  middle_record,
+  input  logic [ROW_BITS-1:0]  south_record,
   input  logic                 syndrome,
   output logic [GMIN_BITS-1:0] result,
   output logic                 satisfied
 );
 
+  // Lift
+  // The middle row's record is lifted too, although it is already here, so
+  // that all three rows reach the centre merge in the same cycle.
+  logic [ROW_BITS-1:0] north;
+  logic [ROW_BITS-1:0] middle;
+  logic [ROW_BITS-1:0] south;
+
+  always_ff @(posedge lift_clk[0]) begin
+    north <= north_record;
+  end
+
+  always_ff @(posedge lift_clk[1]) begin
+    middle <= middle_record;
+  end
+
+  always_ff @(posedge lift_clk[2]) begin
+    south <= south_record;
+  end
+
+  // Centre merge
   logic [MAG_BITS-1:0] north_min1;
   logic [MAG_BITS-1:0] middle_min1;
   logic [MAG_BITS-1:0] south_min1;

@@ -1,10 +1,10 @@
-// Merge network: row capture, row merge, centre merge and row broadcast.
-// Each stage fires when all its inputs are live (valid and of the current
-// epoch) and hold the same tag, and when the next stage is free or empties in
-// the same cycle. A record from a slice is captured at most once, because the
-// slice still shows it for two cycles after the acknowledgement. The datapath
-// is built lane by lane so that lane k of every row lines up with the slice
-// pins of lane k.
+// Merge network: row merge, lift to the centre, centre merge and row
+// broadcast. Each stage fires when all its inputs are live (valid and of the
+// current epoch) and hold the same tag, and when the next stage is free. The
+// row merge takes both slices' records of a row in one cycle, beside the row,
+// and the lift and the broadcast each spend a whole cycle on the row pitch,
+// so that no merge shares a cycle with that wire. The datapath is built lane
+// by lane so that lane k of every row lines up with the slice pins of lane k.
 module qldpc_spine_merge
   import qldpc_pkg::*;
 (
@@ -38,22 +38,23 @@ module qldpc_spine_merge
   localparam int GROUPS = LANES / GROUP_LANES;
   localparam int EPOCH = TAG_BITS - 1;
 
-  // Row capture control
-  logic [SLICES-1:0]   capture_valid;
-  logic [SLICES-1:0]   capture_live;
-  logic [SLICES-1:0]   capture_seen;
-  logic [TAG_BITS-1:0] capture_tag [SLICES];
-  logic [SLICES-1:0]   capture;
+  // Row merge control (C1, beside the row)
   logic [TAG_BITS-1:0] port_tag [SLICES];
-
-  // Row merge control
+  logic [SLICES-1:0]   port_live;
+  logic [ROWS-1:0]     row_capture;
   logic [ROWS-1:0]     row_valid;
   logic [ROWS-1:0]     row_live;
   logic [ROWS-1:0]     row_free;
-  logic [ROWS-1:0]     row_fire;
+  logic [ROWS-1:0]     row_seen;
   logic [TAG_BITS-1:0] row_tag [ROWS];
+  logic [ROWS-1:0]     row_send;
+  logic [ROWS-1:0]     row_credit;
 
-  // Centre merge and broadcast control
+  // Lift (C2), centre merge (C3) and broadcast (C4) control
+  logic [ROWS-1:0]     lift_valid;
+  logic [ROWS-1:0]     lift_live;
+  logic [ROWS-1:0]     lift_release;
+  logic [TAG_BITS-1:0] lift_tag [ROWS];
   logic                centre_valid;
   logic                centre_live;
   logic                centre_free;
@@ -63,71 +64,74 @@ module qldpc_spine_merge
   logic [ROWS-1:0]     broadcast_valid;
   logic [TAG_BITS-1:0] broadcast_tag [ROWS];
 
+  // A port record is live when it is of the current epoch and is not the one
+  // that its row took last, which the slice still shows for two cycles after
+  // the acknowledgement.
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       port_tag[slice] = lmin_tag[slice*TAG_BITS +: TAG_BITS];
-      capture_live[slice] = capture_valid[slice] && capture_tag[slice][EPOCH] == epoch;
+      port_live[slice] = lmin_valid[slice]
+                         && port_tag[slice][EPOCH] == epoch
+                         && !(row_seen[slice/2] && port_tag[slice] == row_tag[slice/2]);
     end
     for (int row = 0; row < ROWS; row++) begin
       row_live[row] = row_valid[row] && row_tag[row][EPOCH] == epoch;
+      lift_live[row] = lift_valid[row] && lift_tag[row][EPOCH] == epoch;
     end
     centre_live = centre_valid && centre_tag[EPOCH] == epoch;
   end
 
-  // Stage handshakes, from the broadcast back to the capture
+  // Stage handshakes
+  // The lift register sits a row pitch away from its row, so a row sends on
+  // a credit instead of looking at the lift's state. The credit comes back
+  // registered when the centre takes the lift's record or drops it as stale.
+  // That keeps every control path down to one row pitch.
   always_comb begin
     broadcast_fire = centre_live && !hold && !clear;
     centre_free = !centre_live || broadcast_fire;
-    centre_fire = &row_live && row_tag[0] == row_tag[1] && row_tag[1] == row_tag[2] && centre_free && !clear;
+    centre_fire = &lift_live && lift_tag[0] == lift_tag[1] && lift_tag[1] == lift_tag[2] && centre_free && !clear;
     for (int row = 0; row < ROWS; row++) begin
-      row_free[row] = !row_live[row] || centre_fire;
-      row_fire[row] = capture_live[2*row] && capture_live[2*row+1]
-                      && capture_tag[2*row] == capture_tag[2*row+1]
-                      && row_free[row] && !clear;
-    end
-    // A capture waits for an empty C1 register rather than one that empties
-    // in the same cycle. That keeps the capture and lmin_ready beside their
-    // slice instead of behind the centre's handshake, at the cost of a cycle
-    // only for a slice that is already ahead of its row partner.
-    for (int slice = 0; slice < SLICES; slice++) begin
-      capture[slice] = lmin_valid[slice]
-                       && port_tag[slice][EPOCH] == epoch
-                       && !(capture_seen[slice] && port_tag[slice] == capture_tag[slice])
-                       && !capture_live[slice]
-                       && !clear;
+      lift_release[row] = lift_valid[row] && (centre_fire || !lift_live[row]);
+      row_send[row] = row_live[row] && row_credit[row] && !clear;
+      row_free[row] = !row_live[row] || row_send[row];
+      row_capture[row] = port_live[2*row] && port_live[2*row+1]
+                         && port_tag[2*row] == port_tag[2*row+1]
+                         && row_free[row] && !clear;
     end
   end
 
   // Stage state
-  // The capture tag stays after its record has moved on, so it doubles as
-  // the last tag taken from that slice. A clear forgets it, because the next
-  // window starts again at position 0 with the same epoch value.
+  // The row tag stays after its record has moved on, so it doubles as the
+  // last tag taken from the row's slices. A clear forgets it, because the
+  // next window starts again at position 0 with the same epoch value.
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      capture_valid <= '0;
-      capture_seen <= '0;
       row_valid <= '0;
+      row_seen <= '0;
+      row_credit <= '1;
+      lift_valid <= '0;
       centre_valid <= '0;
       broadcast_valid <= '0;
       lmin_ready <= '0;
     end else begin
-      for (int slice = 0; slice < SLICES; slice++) begin
-        if (capture[slice]) begin
-          capture_valid[slice] <= 1'b1;
-          capture_seen[slice] <= 1'b1;
-        end else if (row_fire[slice/2]) begin
-          capture_valid[slice] <= 1'b0;
-        end else begin
-          capture_valid[slice] <= capture_live[slice];
-        end
-      end
       for (int row = 0; row < ROWS; row++) begin
-        if (row_fire[row]) begin
+        if (row_capture[row]) begin
           row_valid[row] <= 1'b1;
-        end else if (centre_fire) begin
+          row_seen[row] <= 1'b1;
+        end else if (row_send[row]) begin
           row_valid[row] <= 1'b0;
         end else begin
           row_valid[row] <= row_live[row];
+        end
+        if (row_send[row]) begin
+          row_credit[row] <= 1'b0;
+        end else if (lift_release[row]) begin
+          row_credit[row] <= 1'b1;
+        end
+        if (row_send[row]) begin
+          lift_valid[row] <= 1'b1;
+        end else if (lift_release[row]) begin
+          lift_valid[row] <= 1'b0;
         end
       end
       if (centre_fire) begin
@@ -138,37 +142,38 @@ module qldpc_spine_merge
         centre_valid <= centre_live;
       end
       broadcast_valid <= {ROWS{broadcast_fire}};
-      lmin_ready <= capture;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        lmin_ready[slice] <= row_capture[slice/2];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (capture[slice]) begin
-        capture_tag[slice] <= port_tag[slice];
-      end
-    end
     for (int row = 0; row < ROWS; row++) begin
-      if (row_fire[row]) begin
-        row_tag[row] <= capture_tag[2*row];
+      if (row_capture[row]) begin
+        row_tag[row] <= port_tag[2*row];
+      end
+      if (row_send[row]) begin
+        lift_tag[row] <= row_tag[row];
       end
       if (broadcast_fire) begin
         broadcast_tag[row] <= centre_tag;
       end
     end
     if (centre_fire) begin
-      centre_tag <= row_tag[0];
+      centre_tag <= lift_tag[0];
     end
   end
 
   // Syndrome row of the next centre merge
-  // The row index is looked up when the middle row merges, a cycle ahead of
-  // the centre merge, to keep the order lookup off the centre's path. Rows
-  // that the frame did not bring and positions above 23 read as zero.
+  // The row index is looked up when the middle row's record is lifted, a
+  // cycle ahead of the centre merge, to keep the order lookup off the
+  // centre's path. Rows that the frame did not bring and positions above 23
+  // read as zero.
   logic [POS_BITS-1:0] middle_position;
   logic [POS_BITS-1:0] order_row;
 
-  assign middle_position = capture_tag[2][POS_BITS-1:0];
+  assign middle_position = row_tag[1][POS_BITS-1:0];
 
   always_comb begin
     order_row = {POS_BITS{middle_position >= POS_BITS'(LAYERS)}};
@@ -177,7 +182,7 @@ module qldpc_spine_merge
   end
 
   always_ff @(posedge clk) begin
-    if (row_fire[1]) begin
+    if (row_send[1]) begin
       syndrome_index <= order_row < syndrome_rows ? order_row : '1;
     end
   end
@@ -189,10 +194,10 @@ module qldpc_spine_merge
   logic [GMIN_BITS-1:0] row_gmin [ROWS][LANES];
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    logic                centre_clk;
-    logic [SLICES-1:0]   capture_clk;
-    logic [ROWS-1:0]     merge_clk;
-    logic [ROWS-1:0]     broadcast_clk;
+    logic            centre_clk;
+    logic [ROWS-1:0] merge_clk;
+    logic [ROWS-1:0] lift_clk;
+    logic [ROWS-1:0] broadcast_clk;
 
     qldpc_clock_gate u_centre_gate (
       .clk         (clk),
@@ -201,21 +206,19 @@ module qldpc_spine_merge
       .gated_clk   (centre_clk)
     );
 
-    for (genvar slice = 0; slice < SLICES; slice++) begin : g_capture_gate
-      qldpc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (capture[slice]),
-        .test_enable (scan_en),
-        .gated_clk   (capture_clk[slice])
-      );
-    end
-
     for (genvar row = 0; row < ROWS; row++) begin : g_row
       qldpc_clock_gate u_merge_gate (
         .clk         (clk),
-        .enable      (row_fire[row]),
+        .enable      (row_capture[row]),
         .test_enable (scan_en),
         .gated_clk   (merge_clk[row])
+      );
+
+      qldpc_clock_gate u_lift_gate (
+        .clk         (clk),
+        .enable      (row_send[row]),
+        .test_enable (scan_en),
+        .gated_clk   (lift_clk[row])
       );
 
       qldpc_clock_gate u_broadcast_gate (
@@ -231,15 +234,13 @@ module qldpc_spine_merge
         localparam int LOWER = ((2 * row + 1) * LANES + LANE) * LMIN_BITS;
 
         qldpc_spine_row_lane u_lane (
-          .capture_clk_upper (capture_clk[2*row]),
-          .capture_clk_lower (capture_clk[2*row+1]),
-          .merge_clk         (merge_clk[row]),
-          .broadcast_clk     (broadcast_clk[row]),
-          .lmin_upper        (lmin_data[UPPER +: LMIN_BITS]),
-          .lmin_lower        (lmin_data[LOWER +: LMIN_BITS]),
-          .row_record        (row_record[row][LANE]),
-          .result            (result[LANE]),
-          .gmin              (row_gmin[row][LANE])
+          .merge_clk     (merge_clk[row]),
+          .broadcast_clk (broadcast_clk[row]),
+          .lmin_upper    (lmin_data[UPPER +: LMIN_BITS]),
+          .lmin_lower    (lmin_data[LOWER +: LMIN_BITS]),
+          .row_record    (row_record[row][LANE]),
+          .result        (result[LANE]),
+          .gmin          (row_gmin[row][LANE])
         );
       end
     end
@@ -248,13 +249,14 @@ module qldpc_spine_merge
       localparam int LANE = group * GROUP_LANES + offset;
 
       qldpc_spine_centre_lane u_lane (
-        .merge_clk (centre_clk),
-        .north     (row_record[0][LANE]),
-        .middle    (row_record[1][LANE]),
-        .south     (row_record[2][LANE]),
-        .syndrome  (syndrome_row[LANE]),
-        .result    (result[LANE]),
-        .satisfied (lane_satisfied[LANE])
+        .lift_clk      (lift_clk),
+        .merge_clk     (centre_clk),
+        .north_record  (row_record[0][LANE]),
+        .middle_record (row_record[1][LANE]),
+        .south_record  (row_record[2][LANE]),
+        .syndrome      (syndrome_row[LANE]),
+        .result        (result[LANE]),
+        .satisfied     (lane_satisfied[LANE])
       );
     end
   end
