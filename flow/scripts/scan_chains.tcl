@@ -63,6 +63,10 @@ proc scan_drive_port {block chains index net} {
     }
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
       odb::dbNet_destroy $old
+    } elseif {[$old getName] eq [$bterm getName]} {
+      # A constant net that also feeds other pins keeps the port's name after
+      # the cut, and a netlist reader then takes it for the port itself.
+      $old rename "scan_tie_$index"
     }
   }
   $bterm connect $net
