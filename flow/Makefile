@@ -26,7 +26,7 @@ PLL_LEF ?= $(ROOT)/views/core_pll.lef
 # to DFFHQx4, which has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
-.PHONY: place-slice cts-slice route-slice place-decoder floorplan-slice floorplan-decoder check-floorplan-test require-tools
+.PHONY: place-slice cts-slice route-slice final-slice place-decoder cts-decoder route-decoder final-decoder floorplan-slice floorplan-decoder check-floorplan-test require-tools
 
 require-tools:
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -67,7 +67,7 @@ place-slice: require-tools floorplan-slice
 	for view in slow:SS typical:TT fast:FF; do \
 	  cd $(SLICE_OUT)/layout && RESULTS=$(SLICE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    MACRO_LIBS="$(SLICE_MACRO_LIBS)" VIEW_SDC=$(SLICE_OUT)/views/view.sdc \
-	    VIEWS=$(SLICE_OUT)/views DESIGN=qldpc_slice VIEW=$${view%:*} CORNER=$${view#*:} \
+	    VIEWS=$(SLICE_OUT)/views DESIGN=qldpc_slice VIEW=$${view%:*} CORNER=$${view#*:} STAGE=place \
 	    $(PNR_EXE) -exit $(FLOW_DIR)/scripts/write_views.tcl 2>&1 | tee write_views_$${view%:*}.log; \
 	done
 	cd $(SLICE_OUT)/layout && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -85,7 +85,7 @@ place-slice: require-tools floorplan-slice
 SLICE_LATE_FLOW = $(SLICE_FLOW) BOTH_CORNERS=1
 SLICE_REPORT = cd $(SLICE_OUT)/layout && RESULTS=$(SLICE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   REPORTS=$(SLICE_WORK)/reports/asap7/slice/base \
-  MACRO_LIBS="$(SLICE_MACRO_LIBS)" OMP_NUM_THREADS=$(PNR_THREADS)
+  MACRO_LIBS="$(SLICE_MACRO_LIBS)" COLUMN_USAGE=1 OMP_NUM_THREADS=$(PNR_THREADS)
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_NETLIST) $(SLICE_SDC)
 	$(MAKE) place-slice
@@ -106,9 +106,28 @@ $(SLICE_OUT)/layout/final.def: $(SLICE_RESULTS)/5_1_grt.odb
 	  $(OPENROAD_GUI_EXE) -exit $(FLOW_DIR)/scripts/picture.tcl
 	$(MAGICK) $(SLICE_OUT)/layout/routed_full.png -resize x800 $(SLICE_OUT)/layout/routed.png
 
+# Finishing: the flow's final report and GDS merge, then the views that the
+# top reads, written again from the routed slice one corner a session.
+$(SLICE_OUT)/layout/final.gds: $(SLICE_OUT)/layout/final.def
+	rm -f $(SLICE_RESULTS)/6_*
+	$(SLICE_LATE_FLOW) do-finish
+	$(SLICE_LATE_FLOW) do-gds
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_OUT)/layout/final.def
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_OUT)/views/view.sdc
+	for view in slow:SS typical:TT fast:FF; do \
+	  cd $(SLICE_OUT)/layout && RESULTS=$(SLICE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MACRO_LIBS="$(SLICE_MACRO_LIBS)" VIEW_SDC=$(SLICE_OUT)/views/view.sdc SDC_NO_DRIVERS=1 \
+	    VIEWS=$(SLICE_OUT)/views DESIGN=qldpc_slice VIEW=$${view%:*} CORNER=$${view#*:} STAGE=final \
+	    OMP_NUM_THREADS=$(PNR_THREADS) \
+	    $(PNR_EXE) -exit $(FLOW_DIR)/scripts/write_views.tcl 2>&1 | tee write_views_final_$${view%:*}.log; \
+	done
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
 cts-slice: require-tools $(SLICE_RESULTS)/4_cts.odb
 
 route-slice: require-tools $(SLICE_OUT)/layout/final.def
+
+final-slice: require-tools $(SLICE_OUT)/layout/final.gds
 
 # Decoder
 
@@ -117,11 +136,14 @@ DECODER_WORK = $(DECODER_OUT)/layout/work
 DECODER_RESULTS = $(DECODER_WORK)/results/asap7/decoder/base
 SLICE_VIEWS ?= $(SLICE_OUT)/views
 PLL_LIB ?= $(ROOT)/views/core_pll_slow.lib
+PLL_FAST_LIB ?= $(ROOT)/views/core_pll_fast.lib
+SLICE_GDS ?= $(SLICE_OUT)/layout/final.gds
 DECODER_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/decoder/config.mk WORK_HOME=$(DECODER_WORK) \
   FLOW_DIR=$(FLOW_DIR) FLOORPLAN_DIR=$(DECODER_OUT)/floorplan \
   DECODER_NETLIST=$(DECODER_NETLIST) DECODER_SDC=$(DECODER_SDC) \
   SLICE_VIEWS=$(SLICE_VIEWS) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) \
+  PLL_FAST_LIB=$(PLL_FAST_LIB) SLICE_GDS=$(SLICE_GDS) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 floorplan-decoder:
@@ -152,3 +174,44 @@ place-decoder: require-tools floorplan-decoder
 # check_floorplan.py must fail on patched inputs
 check-floorplan-test:
 	$(PYTHON) $(FLOW_DIR)/tests/test_check_floorplan.py
+
+# Decoder clock tree, routing and finishing, as for the slice
+
+DECODER_LATE_FLOW = $(DECODER_FLOW) BOTH_CORNERS=1
+DECODER_REPORT = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  REPORTS=$(DECODER_WORK)/reports/asap7/decoder/base \
+  MACRO_LIBS="$(SLICE_VIEWS)/qldpc_slice_slow.lib $(PLL_LIB)" \
+  MACRO_LIBS_FAST="$(SLICE_VIEWS)/qldpc_slice_fast.lib $(PLL_FAST_LIB)" OMP_NUM_THREADS=$(PNR_THREADS)
+
+$(DECODER_RESULTS)/3_place.odb: $(DECODER_NETLIST) $(DECODER_SDC)
+	$(MAKE) place-decoder
+
+$(DECODER_RESULTS)/4_cts.odb: $(DECODER_RESULTS)/3_place.odb
+	$(DECODER_LATE_FLOW) do-cts
+	$(DECODER_REPORT) STAGE=cts $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee cts_report.log
+
+$(DECODER_RESULTS)/5_1_grt.odb: $(DECODER_RESULTS)/4_cts.odb
+	$(DECODER_LATE_FLOW) do-5_1_grt
+	$(DECODER_REPORT) STAGE=grt $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee grt_report.log
+
+$(DECODER_OUT)/layout/final.def: $(DECODER_RESULTS)/5_1_grt.odb
+	$(DECODER_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(DECODER_REPORT) STAGE=route $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee route_report.log
+
+$(DECODER_OUT)/layout/final.gds: $(DECODER_OUT)/layout/final.def
+	rm -f $(DECODER_RESULTS)/6_*
+	$(DECODER_LATE_FLOW) do-finish
+	$(DECODER_LATE_FLOW) do-gds
+	cp $(DECODER_RESULTS)/6_final.def $(DECODER_OUT)/layout/final.def
+	cd $(DECODER_OUT)/layout && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(SLICE_VIEWS)/qldpc_slice.lef $(PLL_LEF)" DEF=final.def \
+	  IMAGE=routed_full.png WIDTH=2400 \
+	  $(OPENROAD_GUI_EXE) -exit $(FLOW_DIR)/scripts/picture.tcl
+	$(MAGICK) $(DECODER_OUT)/layout/routed_full.png -resize x800 $(DECODER_OUT)/layout/routed.png
+	cp $(DECODER_RESULTS)/6_final.gds $@
+
+cts-decoder: require-tools $(DECODER_RESULTS)/4_cts.odb
+
+route-decoder: require-tools $(DECODER_OUT)/layout/final.def
+
+final-decoder: require-tools $(DECODER_OUT)/layout/final.gds

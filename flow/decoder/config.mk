@@ -39,3 +39,33 @@ export SKIP_REPORT_METRICS = 1
 
 # setup repair, held well under the project's SLVT limit of 35% of the cells
 export SLVT_LIMIT_PERCENT = 20
+
+# Clock tree
+# As in the slice, the clock tree and routing load the fast corner too, with
+# the slice's own view of each corner. The tree builder balances each slice's
+# clk pin against the insertion delay in the slice's view, so that the
+# slices' registers and the spine's registers are clocked together.
+ifeq ($(BOTH_CORNERS),1)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/qldpc_slice_slow.lib $(PLL_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/qldpc_slice_fast.lib $(PLL_FAST_LIB)
+export HOLD_SLACK_MARGIN = 10
+endif
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_settings.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export TREE_SDC_FILE = $(DECODER_SDC)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Global route, as in the slice
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_settings.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Finishing
+# The slices' GDS is merged in; the PLL comes as an abstract only. Static
+# drop is judged by sign-off and by the project's own total check, so the
+# flow's own analysis, which stops on M8 and M9 without resistance, is off.
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = core_pll
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

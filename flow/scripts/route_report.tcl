@@ -15,7 +15,12 @@ foreach {corner tag} {slow SS fast FF} {
   foreach lib [lsort $libs] {
     read_liberty -corner $corner $lib
   }
-  foreach lib $::env(MACRO_LIBS) {
+  # A hardened block has a view for each corner.
+  set macro_libs $::env(MACRO_LIBS)
+  if {$corner eq "fast" && [info exists ::env(MACRO_LIBS_FAST)]} {
+    set macro_libs $::env(MACRO_LIBS_FAST)
+  }
+  foreach lib $macro_libs {
     read_liberty -corner $corner $lib
   }
 }
@@ -77,7 +82,13 @@ foreach pin [all_registers -clock_pins] {
   if {[string match ICG* $cell]} {
     continue
   }
-  dict lappend arrivals [expr {[string match fake* $cell] ? "memories" : "registers"}] \
+  set kind registers
+  if {[string match fake* $cell]} {
+    set kind memories
+  } elseif {$cell eq "qldpc_slice"} {
+    set kind "slice clock pins"
+  }
+  dict lappend arrivals $kind \
     [get_property $pin arrival_max_rise]
   set slew [get_property $pin slew_max]
   if {$slew > 60} {
@@ -119,7 +130,7 @@ if {$stage eq "route"} {
   }
 }
 
-if {$stage eq "grt"} {
+if {$stage eq "grt" && [info exists ::env(COLUMN_USAGE)]} {
   set lefs {}
   foreach lib $::env(MACRO_LIBS) {
     lappend lefs --lef $platform/lef/[file rootname [file tail $lib]].lef

@@ -1,4 +1,4 @@
-# Abstract and timing model of the placed slice, one corner a session
+# Abstract and timing model of the slice, one corner a session
 
 # With several corners loaded, every model would get the slow corner's
 # clock-to-output, which hides hold misses at the top.
@@ -12,10 +12,21 @@ foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${corner}_nldm_*.lib
 foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
-read_db $::env(RESULTS)/3_place.odb
-read_sdc $::env(VIEW_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# The placed slice is timed on estimated wires with ideal clocks, the
+# finished one on extracted wires through its clock tree.
+if {$::env(STAGE) eq "final"} {
+  read_db $::env(RESULTS)/6_final.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  source $platform/setRC.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  read_db $::env(RESULTS)/3_place.odb
+  read_sdc $::env(VIEW_SDC)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set_clock_latency -source 0 [all_clocks]
 set view $::env(DESIGN)_$::env(VIEW)
