@@ -72,3 +72,169 @@ slvt-share-fault:
 	if $(PYTHON) $(CHECKS_DIR)/slvt_share.py $(CHECK_SLICE_DEF) $(CHECK_DECODER_DEF) --limit 5; then \
 	  echo "SLVT share passed at a 5% limit"; exit 1; \
 	fi
+
+# Total IR drop
+# Each level runs in a session of its own: the slice first, fed at its M6
+# pins, then the top, fed at its M9 pins with every slice drawing the
+# slice's total. total_ir.py adds the slice's worst drop to the top's drop
+# at each slice's pins. The top's placed database can stand in for the
+# finished one (TOTAL_IR_DECODER_ODB=.../3_place.odb).
+TOTAL_IR_DIR ?= $(BUILD_DIR)/decoder/checks/ir
+TOTAL_IR_SLICE_ODB ?= $(BUILD_DIR)/slice/layout/work/results/asap7/slice/base/6_final.odb
+TOTAL_IR_DECODER_ODB ?= $(BUILD_DIR)/decoder/layout/work/results/asap7/decoder/base/6_final.odb
+TOTAL_IR_SLICE_SDC ?= $(CHECKS_ROOT)/constraints/slice.sdc
+TOTAL_IR_DECODER_SDC ?= $(CHECKS_ROOT)/constraints/decoder.sdc
+TOTAL_IR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+TOTAL_IR_MEMORY_LIBS ?= $(foreach memory,fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256 \
+  fakeram7_128x64 fakeram7_256x32,$(TOTAL_IR_PLATFORM)/lib/NLDM/$(memory).lib)
+TOTAL_IR_DECODER_LIBS ?= $(BUILD_DIR)/slice/views/qldpc_slice_slow.lib $(CHECKS_ROOT)/views/core_pll_slow.lib
+TOTAL_IR_CORNER ?= SS
+TOTAL_IR_MEMORY_MW ?= fakeram7_64x256=1.8 fake*=1.0
+TOTAL_IR_PLL_MW ?= core_pll=3.0
+TOTAL_IR_PCT ?= 3
+TOTAL_IR_SLICE_PCT ?= 1
+TOTAL_IR_DECODER_PCT ?= 2
+TOTAL_IR_FAULT_PCT ?= 0.1
+TOTAL_IR_THREADS ?= $(CHECK_THREADS)
+
+TOTAL_IR = $(PYTHON) $(CHECKS_DIR)/total_ir.py --slice $(TOTAL_IR_DIR)/slice \
+  --decoder $(TOTAL_IR_DIR)/decoder --slice-limit $(TOTAL_IR_SLICE_PCT) \
+  --top-limit $(TOTAL_IR_DECODER_PCT)
+
+# $(call total_ir_level,level,odb,sdc,macro libs,macro powers,block result)
+define total_ir_level
+mkdir -p $(TOTAL_IR_DIR)/$(1)
+PLATFORM_DIR=$(TOTAL_IR_PLATFORM) CORNER=$(TOTAL_IR_CORNER) LEVEL=$(1) OUT=$(TOTAL_IR_DIR)/$(1) \
+  THREADS=$(TOTAL_IR_THREADS) ODB=$(2) SDC=$(3) MACRO_LIBS="$(4)" MACRO_MW="$(5)" BLOCK_RESULT=$(6) \
+  $(PNR_EXE) -exit $(CHECKS_DIR)/total_ir.tcl > $(TOTAL_IR_DIR)/$(1)/run.log 2>&1 || \
+  { tail -n 20 $(TOTAL_IR_DIR)/$(1)/run.log; echo "total IR: the $(1) run failed"; exit 1; }
+endef
+
+.PHONY: total-ir total-ir-fault
+
+total-ir:
+	test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (tools/tools.mk)"; exit 1; }
+	test -f $(TOTAL_IR_SLICE_ODB) || { echo "no slice database $(TOTAL_IR_SLICE_ODB)"; exit 1; }
+	test -f $(TOTAL_IR_DECODER_ODB) || { echo "no top database $(TOTAL_IR_DECODER_ODB)"; exit 1; }
+	rm -rf $(TOTAL_IR_DIR)/slice $(TOTAL_IR_DIR)/decoder $(TOTAL_IR_DIR)/report.txt
+	$(call total_ir_level,slice,$(TOTAL_IR_SLICE_ODB),$(TOTAL_IR_SLICE_SDC),$(TOTAL_IR_MEMORY_LIBS),$(TOTAL_IR_MEMORY_MW),)
+	$(call total_ir_level,decoder,$(TOTAL_IR_DECODER_ODB),$(TOTAL_IR_DECODER_SDC),$(TOTAL_IR_DECODER_LIBS),$(TOTAL_IR_PLL_MW),$(TOTAL_IR_DIR)/slice/result.tsv)
+	status=0; $(TOTAL_IR) --limit $(TOTAL_IR_PCT) > $(TOTAL_IR_DIR)/report.txt || status=$$?; \
+	cat $(TOTAL_IR_DIR)/report.txt; exit $$status
+
+# On the results of total-ir: a total limit of TOTAL_IR_FAULT_PCT must fail
+# the check as judged (exit 1), and a copy of the top's folder without its
+# result file must stop it as unread (exit 2).
+TOTAL_IR_FAULT_DIR = $(abspath $(TOTAL_IR_DIR))/fault_decoder
+
+total-ir-fault:
+	status=0; $(TOTAL_IR) --limit $(TOTAL_IR_FAULT_PCT) > $(TOTAL_IR_DIR)/fault_limit.txt || status=$$?; \
+	cat $(TOTAL_IR_DIR)/fault_limit.txt; \
+	test $$status -eq 1 || { echo "total IR exited $$status at a $(TOTAL_IR_FAULT_PCT)% limit, not 1"; exit 1; }
+	grep -q '^total .*: FAIL$$' $(TOTAL_IR_DIR)/fault_limit.txt
+	rm -rf $(TOTAL_IR_FAULT_DIR)
+	cp -rs $(abspath $(TOTAL_IR_DIR))/decoder $(TOTAL_IR_FAULT_DIR)
+	rm $(TOTAL_IR_FAULT_DIR)/result.tsv
+	status=0; $(PYTHON) $(CHECKS_DIR)/total_ir.py --slice $(TOTAL_IR_DIR)/slice \
+	  --decoder $(TOTAL_IR_FAULT_DIR) > $(TOTAL_IR_DIR)/fault_missing.txt || status=$$?; \
+	cat $(TOTAL_IR_DIR)/fault_missing.txt; \
+	test $$status -eq 2 || { echo "total IR exited $$status without the top's result, not 2"; exit 1; }
+
+# Flat timing
+
+# The decoder is timed with its six slices as hierarchical instances, one
+# session a corner, into FLAT_DIR. FLAT_SCOPE=slice times the routed slice
+# alone from its clock port, into FLAT_DIR/slice.
+FLAT_SCOPE ?= decoder
+FLAT_CORNERS ?= slow fast
+FLAT_THREADS ?= $(CHECK_THREADS)
+FLAT_INSERTION_LIMIT ?= 640
+FLAT_SKEW_LIMIT ?= 120
+FLAT_DIR ?= $(BUILD_DIR)/decoder/checks/flat
+FLAT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+FLAT_SLICE_RESULTS ?= $(BUILD_DIR)/slice/layout/work/results/asap7/slice/base
+FLAT_DECODER_RESULTS ?= $(BUILD_DIR)/decoder/layout/work/results/asap7/decoder/base
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RESULTS)/6_final.v
+FLAT_SLICE_SPEF ?= $(FLAT_SLICE_RESULTS)/6_final.spef
+FLAT_DECODER_NETLIST ?= $(FLAT_DECODER_RESULTS)/6_final.v
+FLAT_DECODER_SPEF ?= $(FLAT_DECODER_RESULTS)/6_final.spef
+FLAT_SLICE_SDC ?= $(CHECKS_ROOT)/constraints/slice.sdc
+FLAT_DECODER_SDC ?= $(CHECKS_ROOT)/constraints/decoder.sdc
+FLAT_PLL_SLOW_LIB ?= $(CHECKS_ROOT)/views/core_pll_slow.lib
+FLAT_PLL_FAST_LIB ?= $(CHECKS_ROOT)/views/core_pll_fast.lib
+FLAT_MEMORIES = fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256 fakeram7_128x64 fakeram7_256x32
+FLAT_MEMORY_LIBS ?= $(foreach memory,$(FLAT_MEMORIES),$(FLAT_PLATFORM)/lib/NLDM/$(memory).lib)
+FLAT_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5
+
+ifeq ($(FLAT_SCOPE),slice)
+FLAT_WORK = $(FLAT_DIR)/slice
+FLAT_DESIGN = FLAT_TOP=qldpc_slice FLAT_TOP_NETLIST=$(FLAT_SLICE_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_SLICE_SDC) \
+  FLAT_BLOCK= FLAT_BLOCK_NETLIST= FLAT_BLOCK_SPEF= FLAT_BLOCK_INSTANCES= \
+  FLAT_SOURCE_CELL= FLAT_SOURCE_PORT=clk
+else ifeq ($(FLAT_SCOPE),decoder)
+FLAT_WORK = $(FLAT_DIR)
+FLAT_DESIGN = FLAT_TOP=qldpc_decoder FLAT_TOP_NETLIST=$(FLAT_DECODER_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_DECODER_SPEF) FLAT_SDC=$(FLAT_DECODER_SDC) \
+  FLAT_BLOCK=qldpc_slice FLAT_BLOCK_NETLIST=$(FLAT_SLICE_NETLIST) \
+  FLAT_BLOCK_SPEF=$(FLAT_SLICE_SPEF) FLAT_BLOCK_INSTANCES="$(FLAT_SLICES)" \
+  FLAT_SOURCE_CELL=core_pll FLAT_SOURCE_PORT=
+else
+$(error FLAT_SCOPE is decoder or slice, not $(FLAT_SCOPE))
+endif
+
+.PHONY: flat-timing flat-timing-fault
+
+# Both sessions run, each with its log in its corner folder, and the judge
+# then reads what they left. A session that stopped leaves no figures, which
+# fails the check.
+flat-timing:
+	test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (tools/tools.mk)"; exit 1; }
+	rm -rf $(addprefix $(FLAT_WORK)/,$(FLAT_CORNERS) summary.txt)
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  mkdir -p $(FLAT_WORK)/$$corner; \
+	  echo "flat timing: $$corner session, log in $(FLAT_WORK)/$$corner/session.log"; \
+	  if ! (cd $(FLAT_WORK)/$$corner && FLAT_CORNER=$$corner PLATFORM_DIR=$(FLAT_PLATFORM) \
+	    FLAT_THREADS=$(FLAT_THREADS) FLAT_MEMORY_LIBS="$(FLAT_MEMORY_LIBS)" \
+	    FLAT_PLL_LIBS="slow $(FLAT_PLL_SLOW_LIB) fast $(FLAT_PLL_FAST_LIB)" $(FLAT_DESIGN) \
+	    $(PNR_EXE) -exit $(CHECKS_DIR)/flat_timing.tcl > session.log 2>&1); then \
+	    tail -n 3 $(FLAT_WORK)/$$corner/session.log; \
+	    status=1; \
+	  fi; \
+	done; \
+	$(PYTHON) $(CHECKS_DIR)/flat_timing.py $(FLAT_WORK) --corners $(FLAT_CORNERS) \
+	  --insertion-limit $(FLAT_INSERTION_LIMIT) --skew-limit $(FLAT_SKEW_LIMIT) && test $$status = 0
+
+# The check must fail on a bad input, at the slow corner: a copy of the
+# slice SPEF without its first net (FLAT_FAULT=spef), or a skew limit of
+# 5 ps (FLAT_FAULT=limit). The target passes only if the check fails, and on
+# the figure that the fault touches.
+FLAT_FAULT ?= spef
+FLAT_FAULT_DIR = $(FLAT_DIR)/fault_$(FLAT_FAULT)
+FLAT_FAULT_SPEF = $(FLAT_FAULT_DIR)/slice_cut.spef
+FLAT_FAULT_WORK = $(if $(filter slice,$(FLAT_SCOPE)),$(FLAT_FAULT_DIR)/slice,$(FLAT_FAULT_DIR))
+
+ifeq ($(FLAT_FAULT),spef)
+FLAT_FAULT_SETTINGS = FLAT_SLICE_SPEF=$(FLAT_FAULT_SPEF)
+FLAT_FAULT_FIGURE = unannotated drivers
+else ifeq ($(FLAT_FAULT),limit)
+FLAT_FAULT_SETTINGS = FLAT_SKEW_LIMIT=5
+FLAT_FAULT_FIGURE = clock skew
+else
+$(error FLAT_FAULT is spef or limit, not $(FLAT_FAULT))
+endif
+
+flat-timing-fault:
+	mkdir -p $(FLAT_FAULT_DIR)
+ifeq ($(FLAT_FAULT),spef)
+	test -f $(FLAT_SLICE_SPEF) || { echo "no slice SPEF $(FLAT_SLICE_SPEF)"; exit 1; }
+	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	  $(FLAT_SLICE_SPEF) > $(FLAT_FAULT_SPEF)
+endif
+	if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk flat-timing FLAT_CORNERS=slow \
+	  FLAT_DIR=$(FLAT_FAULT_DIR) $(FLAT_FAULT_SETTINGS); then \
+	  echo "flat timing passed a bad input ($(FLAT_FAULT))"; exit 1; \
+	fi
+	grep -q '^$(FLAT_FAULT_FIGURE),.*FAIL$$' $(FLAT_FAULT_WORK)/summary.txt
+	echo "flat timing failed on the bad input ($(FLAT_FAULT)), as it must"
