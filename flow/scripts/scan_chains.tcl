@@ -69,7 +69,24 @@ proc scan_drive_port {block chains index net} {
       $old rename "scan_tie_$index"
     }
   }
-  $bterm connect $net
+
+  # Port buffer
+  # The flow buffered the ports before the chains existed, so each scan
+  # output gets its buffer here, placed at its pin and legalized later.
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block [$bterm getName]]
+  if {$buffer eq "NULL" || $port_net eq "NULL"} {
+    error "scan stitch: no buffer for [$bterm getName]"
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  lassign [$bterm getFirstPinLocation] placed x y
+  if {$placed} {
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
 }
 
 proc scan_avoid_sync_end {members patterns} {
