@@ -704,6 +704,11 @@ module qldpc_tb;
   bit synd_stall = 0;
   longint last_synd_cycle = 0;
   int synd_stall_seen = 0;
+
+  // Only beats offered here are held until taken. The random phase changes
+  // and withdraws its beats at will, and the monitor must not judge them.
+  bit synd_offered = 0;
+
   task automatic send_beat(input logic [63:0] data, input bit last);
     bit taken;
     synd_align();
@@ -714,6 +719,7 @@ module qldpc_tb;
     synd_valid = 1'b1;
     synd_data = data;
     synd_last = last;
+    synd_offered = 1;
     forever begin
       #(SETTLE_NS);
       taken = synd_ready === 1'b1;
@@ -724,6 +730,7 @@ module qldpc_tb;
     last_synd_cycle = core_cycle;
     synd_valid = 1'b0;
     synd_last = 1'b0;
+    synd_offered = 0;
     progress();
   endtask
 
@@ -802,12 +809,14 @@ module qldpc_tb;
 
   bit edge_core_reset;
   logic edge_synd_valid;
+  bit edge_synd_offered;
   logic [64:0] edge_synd_beat;
   logic edge_corr_ready;
 
   always @(posedge synd_clk) begin
     edge_core_reset = !rst_n || core_pll_model_pkg::hold_unlocked;
     edge_synd_valid = synd_valid;
+    edge_synd_offered = synd_offered;
     edge_synd_beat = {synd_last, synd_data};
   end
 
@@ -826,7 +835,7 @@ module qldpc_tb;
         fail($sformatf("core in reset: synd_ready %b corr_valid %b", synd_ready, corr_valid));
       if (!edge_core_reset && core_low_edges >= RESET_SETTLE_EDGES && synd_ready !== 1'b0)
         fail("synd_ready high in the first cycle after a core reset");
-      if (!random_phase && synd_waiting && edge_synd_beat !== prev_edge_synd_beat)
+      if (synd_waiting && edge_synd_beat !== prev_edge_synd_beat)
         fail("syndrome beat changed while waiting for synd_ready");
       if (!random_phase && core_settle == 0 && !edge_core_reset && prev_corr_valid && edge_corr_ready === 1'b0 &&
           (corr_valid !== 1'b1 || {corr_last, corr_converged, corr_iterations, corr_data} !== prev_corr_beat))
@@ -835,13 +844,16 @@ module qldpc_tb;
     core_low_edges = edge_core_reset ? core_low_edges + 1 : 0;
     if (edge_core_reset) core_settle = 8;
     else if (core_settle > 0) core_settle--;
-    synd_waiting = edge_synd_valid === 1'b1 && prev_synd_ready !== 1'b1;
+    synd_waiting = edge_synd_valid === 1'b1 && edge_synd_offered && prev_synd_ready !== 1'b1;
     prev_edge_synd_beat = edge_synd_beat;
     prev_synd_ready = synd_ready;
     prev_corr_valid = corr_valid;
     prev_corr_beat = {corr_last, corr_converged, corr_iterations, corr_data};
   end
 
+  // The random phase ends at a falling edge, after the rising edge that took
+  // its last inputs, so each edge is judged by the phase it was taken in.
+  bit edge_random_phase;
   logic edge_axi_aresetn;
   logic edge_awvalid;
   logic edge_wvalid;
@@ -850,6 +862,7 @@ module qldpc_tb;
   logic edge_rready;
 
   always @(posedge axi_aclk) begin
+    edge_random_phase = random_phase;
     edge_axi_aresetn = axi_aresetn;
     edge_awvalid = s_axi_awvalid;
     edge_wvalid = s_axi_wvalid;
@@ -873,7 +886,7 @@ module qldpc_tb;
 
   always @(negedge axi_aclk) begin
     #(MONITOR_NS);
-    if (monitors_on && !random_phase) begin
+    if (monitors_on && !edge_random_phase) begin
       if (axi_low_edges >= RESET_SETTLE_EDGES &&
           (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
            s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
@@ -1184,8 +1197,8 @@ module qldpc_tb;
 
   // Each case after a core reset and a reload
   task automatic run_cases();
-    string names [5];
-    names = '{"limit1", "flip", "clip", "recur", "empty"};
+    string names [6];
+    names = '{"limit1", "flip", "clip", "recur", "empty", "ahead"};
     foreach (names[i]) begin
       load_case(names[i]);
       if (i == 0) start_up();

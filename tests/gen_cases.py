@@ -411,13 +411,44 @@ The second window has a syndrome bit that no edge reaches, so it runs to its lim
     assert results[1][1] is False and results[1][2] == 3
 
 
+def case_ahead():
+    rng = np.random.default_rng(808)
+    heavy_low = [[22, 23, 0, 1, 2, 3, 4, 5], list(range(5, 14)), list(range(13, 23)), [3, 11, 19], [7, 15]]
+    light_low = [[k, k + 8, k + 16] for k in range(8)]
+    light_high = [[k, k + 6, k + 12, k + 18] for k in range(4)]
+    heavy_high = [list(range(0, 12)), list(range(11, 24)), [23, 0]]
+    middle_low = [[k, k + 12] for k in range(6)]
+    middle_high = [[k + 6, (k + 18) % LAYERS] for k in range(6)]
+    groups = [(0, heavy_low), (1, light_low), (2, light_high), (3, heavy_high),
+              (4, middle_low), (5, middle_high)]
+    column_map = [slice_index for slice_index, columns in groups for _ in columns]
+    column_rows = [used for _, columns in groups for used in columns]
+    columns = len(column_rows)
+    blocks = [(row, c, int(rng.integers(BLOCK))) for c, used in enumerate(column_rows) for row in used]
+    priors = random_priors(rng, columns, *SMALL_PRIORS)
+    order = list(range(LAYERS))
+    windows = [(10, converging(rng, blocks, columns, priors, blocks, 10, 2)),
+               (6, heavy_syndrome(rng, blocks)),
+               (10, syndrome_of(blocks, sparse_errors(rng, blocks, columns, 4)))]
+    plan, results = write_case("ahead", """
+Slice 0 reads a column again at every next position, the wrap included, so its scoreboard
+stalls at each layer while its row partner, slice 1, has one edge a layer and runs ahead.
+Slice 3 stalls the same way beside slice 2, which has no edge at a third of the positions.
+Three windows run at limits 10, 6 and 10.
+""", blocks, columns, priors, windows, order=order, column_map=column_map)
+    for slice_index in (0, 3):
+        by_position = [{e.column for e in plan.slices[slice_index] if e.position == p} for p in range(LAYERS)]
+        assert all(by_position[p] & by_position[(p + 1) % LAYERS] for p in range(LAYERS))
+    assert max(plan.counts()[p][1] for p in range(LAYERS)) == 1
+
+
 def main(argv=None):
     global output
     parser = argparse.ArgumentParser(description="Write the test case folders.")
     parser.add_argument("--out", type=Path, default=CASES, help="folder to write the cases into")
     output = parser.parse_args(argv).out
     for case in (case_full, case_small, case_limit1, case_flip, case_clip, case_recur,
-                 case_unbalanced, case_empty):
+                 case_unbalanced, case_empty, case_ahead):
         case()
 
 

@@ -13,7 +13,7 @@ from model import case_files, cycle_model, qldpc_model, schedule  # noqa: E402
 from tests import gen_cases  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-CASE_NAMES = ["full", "small", "limit1", "flip", "clip", "recur", "unbalanced", "empty"]
+CASE_NAMES = ["full", "small", "limit1", "flip", "clip", "recur", "unbalanced", "empty", "ahead"]
 IDENTITY = list(range(24))
 
 
