@@ -340,6 +340,13 @@ beside the row straight behind the slices' port registers, and the centre
 merge at the middle row. The middle row's record is lifted too, so that all
 three rows reach the centre in the same cycle.
 
+C4 loads the centre's result in the cycle after each centre merge, through a
+clock-gate enable that is registered beside each gate, and not when the
+broadcast fires. The result stays in C3 until it has been broadcast, so C4
+holds it by the time ``gmin_valid`` rises, however long the hold. As a
+consequence ``gmin_data`` may change while ``gmin_valid`` is low, and a slice
+takes it only with ``gmin_valid``.
+
 C1 takes the records of both slices of a row in the same cycle, when they
 hold the same tag. ``lmin_ready`` is a one-cycle acknowledgement of that
 capture, sent to both slices, not a level. A slice keeps its record in its

@@ -187,6 +187,24 @@ module qldpc_spine_merge
     end
   end
 
+  // Broadcast load
+  // The broadcast registers take the centre's result in the cycle after the
+  // centre merge, whatever the hold, because the result stays in place until
+  // it has been broadcast. Each clock gate then has an enable register of its
+  // own beside it. The broadcast decision itself comes from the sequencer and
+  // reached the far rows' gates late, against a gate clocked early.
+  logic [ROWS-1:0] broadcast_load [GROUPS];
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      if (rst) begin
+        broadcast_load[group] <= '0;
+      end else begin
+        broadcast_load[group] <= {ROWS{centre_fire}};
+      end
+    end
+  end
+
   // Lane datapath
   logic [ROW_BITS-1:0]  row_record [ROWS][LANES];
   logic [GMIN_BITS-1:0] result [LANES];
@@ -223,7 +241,7 @@ module qldpc_spine_merge
 
       qldpc_clock_gate u_broadcast_gate (
         .clk         (clk),
-        .enable      (broadcast_fire),
+        .enable      (broadcast_load[group][row]),
         .test_enable (scan_en),
         .gated_clk   (broadcast_clk[row])
       );
