@@ -43,6 +43,15 @@ lef = "build/slice/views/qldpc_slice.lef"
 gds = "build/slice/layout/final.gds"
 lib = { slow = "build/slice/views/qldpc_slice_slow.lib", typical = "build/slice/views/qldpc_slice_typical.lib", fast = "build/slice/views/qldpc_slice_fast.lib" }
 
+# Scan is stitched after the first global placement. The RTL declares the
+# ports and ties the outputs low, so the final netlist is compared with the
+# shift enable and the test mode held off.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/decoder.sdc"]

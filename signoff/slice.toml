@@ -28,6 +28,22 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# Scan is stitched after the first global placement. The RTL declares the
+# ports and ties the outputs low, so the final netlist is compared with the
+# shift enable held off.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# The slice has no test multiplexer: its clock comes through the top's core
+# mux and its clock gates take scan_en, so test_mode has no load inside it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the port is part of the slice's port list, and every test multiplexer sits at the top"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slice.sdc"]
