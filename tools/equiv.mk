@@ -1,5 +1,7 @@
-# Equivalence of each level's synthesized netlist with its RTL
-# Included by the top-level Makefile after its level variables
+# Equivalence of each level's netlist with its RTL
+# Included by the top-level Makefile after its level variables. The
+# synthesized netlist is proved by default; EQUIV_SLICE_NETLIST and
+# EQUIV_DECODER_NETLIST name the last netlist of the layout instead.
 
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1200
@@ -59,8 +61,10 @@ $(EQUIV_SLICE_STAGES): $(SLICE_STAMP)
 	$(call equiv_stages,qldpc_slice,$(SLICE_RTL),$(SLICE_LIBS),constraints/slice.sdc,$(SLICE_BOXES),$(EQUIV_SLICE),$(SLICE_NETLIST))
 	touch $@
 
+EQUIV_SLICE_NETLIST ?= $(SLICE_NETLIST)
+
 equiv-slice: $(EQUIV_SLICE_STAGES)
-	$(call equiv_prove,qldpc_slice,$(SLICE_RTL),$(SLICE_LIBS),$(SLICE_BOXES),$(EQUIV_SLICE),$(SLICE_NETLIST),slice.yaml)
+	$(call equiv_prove,qldpc_slice,$(SLICE_RTL),$(SLICE_LIBS),$(SLICE_BOXES),$(EQUIV_SLICE),$(EQUIV_SLICE_NETLIST),slice.yaml)
 
 # Top level, with the slices and the PLL as boxes
 EQUIV_DECODER := $(EQUIV)/decoder
@@ -75,5 +79,7 @@ $(EQUIV_DECODER_STAGES): $(DECODER_STAMP)
 	$(call equiv_stages,qldpc_decoder,$(DECODER_RTL),$(DECODER_LIBS),constraints/decoder.sdc,$(DECODER_BOXES),$(EQUIV_DECODER),$(DECODER_NETLIST))
 	touch $@
 
+EQUIV_DECODER_NETLIST ?= $(DECODER_NETLIST)
+
 equiv-decoder: $(EQUIV_DECODER_STAGES)
-	$(call equiv_prove,qldpc_decoder,$(DECODER_RTL),$(DECODER_LIBS),$(DECODER_BOXES),$(EQUIV_DECODER),$(DECODER_NETLIST),decoder.yaml)
+	$(call equiv_prove,qldpc_decoder,$(DECODER_RTL),$(DECODER_LIBS),$(DECODER_BOXES),$(EQUIV_DECODER),$(EQUIV_DECODER_NETLIST),decoder.yaml)
