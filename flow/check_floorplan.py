@@ -10,6 +10,8 @@ from pathlib import Path
 
 UTILIZATION_PCT = 62.0
 UTILIZATION_SPREAD_PCT = 4.0
+FINISHED_SPREAD_PCT = 2.0
+OUTLINE_SPREAD_PCT = 1.0
 PLL_KEEPOUT = 10.0
 EDGE_TOLERANCE = 0.5
 SLICE_LAYERS = ("M1", "M6")
@@ -161,7 +163,7 @@ def check_common(report, design, sizes, classes, config, layers):
     return macros
 
 
-def check_slice(report, design, settings, sizes, classes, config):
+def check_slice(report, design, settings, sizes, classes, config, finished):
     macros = check_common(report, design, sizes, classes, config, SLICE_LAYERS)
     die = design["die"]
     core = settings["core"]
@@ -174,10 +176,19 @@ def check_slice(report, design, settings, sizes, classes, config):
             width, height = sizes[c["master"]]
             used += width * height
     utilization = 100 * used / core_area
-    report.item(f"utilization {UTILIZATION_PCT:.0f}%",
-                abs(utilization - UTILIZATION_PCT) <= UTILIZATION_SPREAD_PCT,
-                f"{utilization:.1f}% placed (cells, taps and macros over the core), "
-                f"{settings['estimated_utilization_pct']:.1f}% at the floorplan")
+    estimated = settings["estimated_utilization_pct"]
+    expected = settings.get("finished_utilization_pct", estimated)
+    figures = (f"{utilization:.1f}% in the DEF (cells, taps and macros over the core), "
+               f"{estimated:.1f}% at the floorplan, {expected:.1f}% expected when finished")
+    if finished:
+        # the partition utilization target, on the finished slice
+        met = abs(utilization - UTILIZATION_PCT) <= FINISHED_SPREAD_PCT
+    else:
+        # the outline is sized for the target when finished, and the placed
+        # slice lies between the floorplan's figure and the target
+        met = (abs(expected - UTILIZATION_PCT) <= OUTLINE_SPREAD_PCT
+               and estimated - OUTLINE_SPREAD_PCT <= utilization <= UTILIZATION_PCT + UTILIZATION_SPREAD_PCT)
+    report.item(f"utilization {UTILIZATION_PCT:.0f}%", met, figures)
     report.item("outline from the floorplan", die == settings["die"],
                 f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
 
@@ -273,6 +284,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--finished", action="store_true",
+                        help="judge the slice's utilization as finished, not as placed")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -286,7 +299,7 @@ def main():
     report = Report()
     print(f"floorplan check of {args.def_file}")
     if args.level == "slice":
-        check_slice(report, design, settings, sizes, classes, config)
+        check_slice(report, design, settings, sizes, classes, config, args.finished)
     else:
         check_decoder(report, design, settings, sizes, classes, config)
     print(f"{report.misses} missed" if report.misses else "all items met")

@@ -14,12 +14,24 @@ CHECK_SEED ?= 1
 SLVT_LIMIT ?= 35
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
+# The checks read the placed levels, or with CHECK_STAGE=final the finished
+# ones.
+CHECK_STAGE ?= placed
+ifeq ($(CHECK_STAGE),final)
+CHECK_SLICE_ODB = $(BUILD_DIR)/slice/layout/work/results/asap7/slice/base/6_final.odb
+CHECK_DECODER_ODB = $(BUILD_DIR)/decoder/layout/work/results/asap7/decoder/base/6_final.odb
+CHECK_SLICE_DEF = $(BUILD_DIR)/slice/layout/final.def
+CHECK_DECODER_DEF = $(BUILD_DIR)/decoder/layout/final.def
+else ifeq ($(CHECK_STAGE),placed)
 CHECK_SLICE_ODB = $(BUILD_DIR)/slice/layout/work/results/asap7/slice/base/3_place.odb
 CHECK_DECODER_ODB = $(BUILD_DIR)/decoder/layout/work/results/asap7/decoder/base/3_place.odb
 CHECK_SLICE_DEF = $(BUILD_DIR)/slice/layout/placed.def
 CHECK_DECODER_DEF = $(BUILD_DIR)/decoder/layout/placed.def
-CHECK_SLICE_NETLIST = $(BUILD_DIR)/slice/checks/placed.v
-CHECK_DECODER_NETLIST = $(BUILD_DIR)/decoder/checks/placed.v
+else
+$(error CHECK_STAGE is placed or final, not $(CHECK_STAGE))
+endif
+CHECK_SLICE_NETLIST = $(BUILD_DIR)/slice/checks/$(CHECK_STAGE).v
+CHECK_DECODER_NETLIST = $(BUILD_DIR)/decoder/checks/$(CHECK_STAGE).v
 MEMORY_MODELS = $(sort $(wildcard $(CHECKS_ROOT)/tb/models/fake*.sv))
 PLL_MODELS = $(CHECKS_ROOT)/tb/models/core_pll_model_pkg.sv $(CHECKS_ROOT)/tb/models/core_pll.sv
 
@@ -28,7 +40,7 @@ SCAN_SHIFT = $(PYTHON) $(CHECKS_DIR)/scan_shift.py --models $(CELL_MODELS) \
 
 # $(call placed_netlist,odb,netlist)
 define placed_netlist
-test -f $(1) || { echo "no placed database $(1): run make -C flow place-slice place-decoder"; exit 1; }
+test -f $(1) || { echo "no database $(1): run the layout of that level first"; exit 1; }
 test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (tools/tools.mk)"; exit 1; }
 mkdir -p $(dir $(2))
 ODB=$(1) NETLIST=$(2) $(PNR_EXE) -exit $(CHECKS_DIR)/write_netlist.tcl > $(dir $(2))write_netlist.log 2>&1
@@ -238,3 +250,27 @@ endif
 	fi
 	grep -q '^$(FLAT_FAULT_FIGURE),.*FAIL$$' $(FLAT_FAULT_WORK)/summary.txt
 	echo "flat timing failed on the bad input ($(FLAT_FAULT)), as it must"
+
+# Own checks on the finished levels
+# Each runs even if another fails, and any failure fails the whole.
+FINAL_CHECKS := scan-shift-slice scan-shift-decoder slvt-share partition-utilization flat-timing total-ir
+
+.PHONY: final-checks partition-utilization
+
+final-checks:
+	passed=0; failed=0; \
+	for check in $(FINAL_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk $$check CHECK_STAGE=final; then \
+	    passed=$$((passed + 1)); \
+	  else echo "own checks: $$check failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The floorplan check, partition utilization (62%) among its items, on the
+# slice as the stage left it.
+partition-utilization:
+	test -f $(CHECK_SLICE_DEF) || { echo "no slice DEF $(CHECK_SLICE_DEF)"; exit 1; }
+	$(PYTHON) $(CHECKS_ROOT)/flow/check_floorplan.py slice $(CHECK_SLICE_DEF) \
+	  --settings $(BUILD_DIR)/slice/floorplan/settings.json --config $(CHECKS_ROOT)/flow/slice/config.mk \
+	  --platform $(FLOW_HOME)/platforms/asap7 $(if $(filter final,$(CHECK_STAGE)),--finished)
