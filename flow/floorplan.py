@@ -13,6 +13,12 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 UTILIZATION = 0.62
 
+# The clock tree, hold buffers and timing repair grew the slice's cell area
+# by 16% from the synthesized netlist to the finished layout (10,455 um2 at
+# the floorplan, about 12,130 um2 routed, at 67% of a core sized for 62%), so
+# the outline is sized for the target on the finished slice.
+LAYOUT_GROWTH = 1.16
+
 # die margin around the core, on the site and row grid
 MARGIN_X = 20 * SITE_WIDTH
 MARGIN_Y = 4 * ROW_HEIGHT
@@ -47,6 +53,15 @@ SPINE_MIN = 80.0
 NORTH_STRIP = 60.0
 SOUTH_STRIP = 20.0
 SPINE_UTILIZATION = 0.50
+
+# The centre lanes of each lane group (lift registers C2, centre merge and
+# C3) stand in a region at the group's height in the middle row, filled to
+# CENTRE_FILL with room for the repair's buffers. Left free, global placement
+# put the lift registers halfway up the row pitch, and the pitch's wire then
+# fell into the centre merge's cycle.
+GROUP_LANES = 8
+CENTRE_FILL = 0.35
+CENTRE_GROWTH = 1.2
 PLL_X = 50.0
 PLL_KEEPOUT = 10.0
 PLL_SIGNAL_KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -206,6 +221,28 @@ proc place_region {name box patterns} {
         break
       }
     }
+  }
+  puts "region $name: $count cells"
+}
+"""
+
+
+# Names are matched without the escapes that a netlist puts before brackets.
+DECODER_REGION_PROC = """\
+proc place_region_of {name box pattern} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $units)}}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\\\ {}} [$inst getName]]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "floorplan: region $name holds no cell"
   }
   puts "region $name: $count cells"
 }
@@ -438,7 +475,8 @@ def slice_floorplan(args):
     core_width = 120.0
     for _ in range(20):
         taps = tap_area(core_width, drawn_height, sizes, 5)
-        core_width = snap_up((cells + macros + taps) / UTILIZATION / drawn_height, SITE_WIDTH)
+        core_width = snap_up((LAYOUT_GROWTH * cells + macros + taps) / UTILIZATION / drawn_height,
+                             SITE_WIDTH)
 
     # Slabs keep tapped rows of at least 14 um between the columns. The check
     # banks stand west of the posteriors, so that the posterior read and write
@@ -451,6 +489,7 @@ def slice_floorplan(args):
     core_width = max(core_width, round(4 * rf_width + slab1 + slab2 + 2 * slab_min, 4))
     taps = tap_area(core_width, core_height, sizes, 5)
     utilization = (cells + macros + taps) / (core_width * core_height)
+    finished = (LAYOUT_GROWTH * cells + macros + taps) / (core_width * core_height)
     rest = core_width - 4 * rf_width - slab1 - slab2
     slab3 = round(math.floor(round(rest / 2 / SITE_WIDTH, 6)) * SITE_WIDTH, 4)
 
@@ -584,6 +623,7 @@ def slice_floorplan(args):
         "core": [ox, oy, ox + core_width, core_top],
         "utilization_pct": round(100 * UTILIZATION, 1),
         "estimated_utilization_pct": round(100 * utilization, 2),
+        "finished_utilization_pct": round(100 * finished, 2),
         "cell_area_um2": round(cells, 1),
         "macro_area_um2": round(macros, 1),
         "tap_area_um2": round(taps, 1),
@@ -606,7 +646,8 @@ def slice_floorplan(args):
     print(f"slice core {core_width:.3f} x {core_height:.3f} um, die {die_width:.3f} x "
           f"{die_height:.3f} um")
     print(f"  cells {cells:.0f} um2 (flops as scan twins), macros {macros:.0f} um2, "
-          f"taps about {taps:.0f} um2, utilization {100 * utilization:.1f}%")
+          f"taps about {taps:.0f} um2, utilization {100 * utilization:.1f}%, "
+          f"{100 * finished:.1f}% expected when finished")
     print(f"  slabs {' '.join(str(s) for s in slabs)} um; stacks " +
           ", ".join(f"{k} {v:.1f}" for k, v in stacks.items()))
     print(f"  memories on the M4 grid in y, pin edges at {edge_phase:.3f} um modulo "
@@ -650,11 +691,41 @@ def decoder_floorplan(args):
 
     x_west = ox + CHANNEL
     x_east = round(ox + width - CHANNEL - slice_width, 4)
+    # Each slice stands on a multiple of both pin layers' track pitches, so
+    # that its M4 and M6 pins land on the top's tracks; the router finds no
+    # access to a block pin between tracks.
+    pin_grid = 4 * TRACKS["M4"][1]
     slices = []
     for row in range(3):
-        y = round(oy + height - NORTH_STRIP - (row + 1) * slice_height - row * CHANNEL, 4)
+        y = oy + height - NORTH_STRIP - (row + 1) * slice_height - row * CHANNEL
+        y = round(math.floor(round(y / pin_grid, 6)) * pin_grid, 4)
         slices.append((2 * row, x_west, y, "R0"))
         slices.append((2 * row + 1, x_east, y, "MY"))
+
+    # centre regions, one per lane group
+    lanes = slice_settings["lanes"]
+    middle_y = slices[2][2]
+    spine_x0 = x_west + slice_width + CHANNEL
+    spine_x1 = x_east - CHANNEL
+    group_height = GROUP_LANES * lanes["pitch"]
+    regions = ["# Decoder placement regions written by floorplan.py", "", DECODER_REGION_PROC]
+    for group in range(LANES // GROUP_LANES):
+        prefix = f"u_spine.u_merge.g_group[{group}].g_centre"
+        area = 0.0
+        for master, name in flatten(modules, args.top):
+            if name.startswith(prefix):
+                base, _, flavour = master.partition("_ASAP7")
+                cell_width, cell_height = sizes[SCAN_TWINS.get(base, base) + "_ASAP7" + flavour]
+                area += cell_width * cell_height
+        if area == 0:
+            raise SystemExit(f"floorplan: no cells under {prefix}")
+        region_width = min(spine_x1 - spine_x0, CENTRE_GROWTH * area / CENTRE_FILL / group_height)
+        x0 = (spine_x0 + spine_x1 - region_width) / 2
+        y0 = middle_y + lanes["first_y"] + group * group_height
+        pattern = prefix.replace("[", "\\[").replace("]", "\\]") + "*"
+        regions.append(f"place_region_of centre{group} {{{x0:.3f} {y0:.3f} {x0 + region_width:.3f} "
+                       f"{y0 + group_height:.3f}}} {{{pattern}}}")
+    Path(args.out, "regions.tcl").write_text("\n".join(regions) + "\n")
 
     pll_x, pll_y = PLL_X, round(oy + height - pll_height, 4)
     keepout = [pll_x - PLL_KEEPOUT, pll_y - PLL_KEEPOUT,

@@ -30,7 +30,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch_decoder.tcl
 
 # placement
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_settings.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_decoder.tcl
+export DECODER_REGIONS_TCL = $(FLOORPLAN_DIR)/regions.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/repair_place.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
