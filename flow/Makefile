@@ -82,8 +82,13 @@ place-slice: require-tools floorplan-slice
 
 # Each stage starts from the saved database of the one before, and placement
 # is run again only if the netlist or the SDC is newer than its result.
+# Negative slack after routing stops a level unless the pending list holds
+# a row for that level's slack.
+slack_pending = $(shell grep -qs '^$(1):slack[[:space:]]' $(ROOT)/signoff/pending && echo 1)
+
 SLICE_LATE_FLOW = $(SLICE_FLOW) BOTH_CORNERS=1
 SLICE_REPORT = cd $(SLICE_OUT)/layout && RESULTS=$(SLICE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SLACK_PENDING=$(call slack_pending,slice) \
   REPORTS=$(SLICE_WORK)/reports/asap7/slice/base \
   MACRO_LIBS="$(SLICE_MACRO_LIBS)" COLUMN_USAGE=1 OMP_NUM_THREADS=$(PNR_THREADS)
 
@@ -179,11 +184,12 @@ check-floorplan-test:
 
 DECODER_LATE_FLOW = $(DECODER_FLOW) BOTH_CORNERS=1
 DECODER_REPORT = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SLACK_PENDING=$(call slack_pending,decoder) \
   REPORTS=$(DECODER_WORK)/reports/asap7/decoder/base \
   MACRO_LIBS="$(SLICE_VIEWS)/qldpc_slice_slow.lib $(PLL_LIB)" \
   MACRO_LIBS_FAST="$(SLICE_VIEWS)/qldpc_slice_fast.lib $(PLL_FAST_LIB)" OMP_NUM_THREADS=$(PNR_THREADS)
 
-$(DECODER_RESULTS)/3_place.odb: $(DECODER_NETLIST) $(DECODER_SDC)
+$(DECODER_RESULTS)/3_place.odb: $(DECODER_NETLIST) $(DECODER_SDC) $(SLICE_VIEWS)/qldpc_slice.lef
 	$(MAKE) place-decoder
 
 $(DECODER_RESULTS)/4_cts.odb: $(DECODER_RESULTS)/3_place.odb

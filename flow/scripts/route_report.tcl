@@ -100,6 +100,9 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 dict for {kind times} $arrivals {
+  if {[llength $times] == 0} {
+    continue
+  }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts [format "$stage: %d %s clocked at %.1f to %.1f ps, mean %.1f, spread %.1f" [llength $times] $kind \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean \
@@ -120,13 +123,19 @@ report_tns -min -digits 1
 report_design_area
 puts "$stage: instances [llength [[ord::get_db_block] getInsts]]"
 
-# A routed slice with negative slack fails its make target, so that CI stops
-# on it as it does on router violations.
+# A routed level with negative slack fails its make target, so that CI stops
+# on it as it does on router violations, unless the level's slack stands in
+# the pending list (SLACK_PENDING).
 if {$stage eq "route"} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   if {$setup < 0 || $hold < 0} {
-    error [format "route: negative slack after extraction, setup %.1f ps, hold %.1f ps" $setup $hold]
+    set message [format "route: negative slack after extraction, setup %.1f ps, hold %.1f ps" $setup $hold]
+    if {[info exists ::env(SLACK_PENDING)] && $::env(SLACK_PENDING) eq "1"} {
+      puts "$message, listed as pending"
+    } else {
+      error $message
+    }
   }
 }
 
