@@ -51,7 +51,8 @@ DECODER_NETLIST := $(DECODER_SYNTH)/qldpc_decoder.v
 DECODER_STAMP := $(DECODER_SYNTH)/inputs.$(DECODER_KEY)
 
 .PHONY: synth synth-slice synth-decoder \
-  early early-slice early-decoder bench place-slice route-slice place-decoder \
+  early early-slice early-decoder bench place-slice route-slice final-slice place-decoder \
+  route-decoder final-decoder equiv-final signoff signoff-slice signoff-decoder own-checks \
   ci test-model check-floorplan clean FORCE
 
 # Synthesis
@@ -101,10 +102,13 @@ early-decoder:
 
 # The mutation check runs at each level: the top's draw covers the whole
 # RTL, the slice's only the partition, both under the top-level bench.
+# Coverage is judged at both levels from RTL freeze on.
+BENCH_CHECKS := lock,design,bench,mutants,coverage
+
 bench:
 	status=0; \
-	signoff run signoff/decoder.toml --only lock,design,bench,mutants || status=1; \
-	signoff run signoff/slice.toml --only lock,design,bench,mutants || status=1; \
+	signoff run signoff/decoder.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_decoder || status=1; \
+	signoff run signoff/slice.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_slice || status=1; \
 	exit $$status
 
 # Layout
@@ -114,15 +118,23 @@ place-slice place-decoder: place-%: synth-%
 	@grep -q '^$@:' flow/Makefile || { echo "flow/Makefile has no $@ target yet"; exit 1; }
 	$(MAKE) -C flow $@
 
-# The slice goes on through the clock tree to detailed routing; the target
-# fails on a router violation or on negative slack after extraction.
-route-slice: synth-slice
-	$(MAKE) -C flow route-slice
+# Each level goes on through the clock tree to detailed routing; the target
+# fails on a router violation, or on negative slack after extraction that
+# signoff/pending does not list. Finishing adds the GDS and, for the slice,
+# the views that the top reads.
+route-slice final-slice: synth-slice
+	$(MAKE) -C flow $@
+
+route-decoder final-decoder: synth-decoder
+	$(MAKE) -C flow $@
 
 # Continuous integration
 # Every step runs even if an earlier one fails, so that a run shows how far
 # each level gets, and any failure fails the whole.
-CI_STEPS := test-model bench synth place-slice route-slice place-decoder early check-floorplan equiv xcheck
+# The top is laid out on the finished slice's views, and the equivalence
+# proof takes the last netlist of each level's layout.
+CI_STEPS := test-model bench synth place-slice final-slice place-decoder early route-decoder \
+  final-decoder check-floorplan equiv-final xcheck
 
 ci:
 	passed=0; failed=0; \
@@ -138,6 +150,35 @@ test-model:
 
 check-floorplan:
 	$(MAKE) -C flow check-floorplan-test
+
+SLICE_FINAL_NETLIST := $(BUILD)/slice/layout/work/results/asap7/slice/base/6_final.v
+DECODER_FINAL_NETLIST := $(BUILD)/decoder/layout/work/results/asap7/decoder/base/6_final.v
+
+equiv-final:
+	test -f $(SLICE_FINAL_NETLIST) -a -f $(DECODER_FINAL_NETLIST) || { echo "no finished layout: run make final-decoder"; exit 1; }
+	$(MAKE) equiv EQUIV_SLICE_NETLIST=$(abspath $(SLICE_FINAL_NETLIST)) \
+	  EQUIV_DECODER_NETLIST=$(abspath $(DECODER_FINAL_NETLIST))
+
+# Sign-off
+# Every level is rebuilt to GDS and judged whole, the slice first, then the
+# project's own checks run on the finished layouts. Every step runs, and any
+# failure fails the target.
+SIGNOFF_STEPS := final-slice signoff-slice final-decoder signoff-decoder equiv-final xcheck own-checks
+
+signoff:
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); \
+	  else echo "signoff: $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-slice signoff-decoder: signoff-%:
+	signoff run signoff/$*.toml
+
+own-checks:
+	$(MAKE) -f flow/checks/checks.mk final-checks
 
 clean:
 	rm -rf $(SLICE_SYNTH) $(DECODER_SYNTH) $(BUILD)/synth
