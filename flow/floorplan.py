@@ -727,7 +727,10 @@ def decoder_floorplan(args):
                        f"{y0 + group_height:.3f}}} {{{pattern}}}")
     Path(args.out, "regions.tcl").write_text("\n".join(regions) + "\n")
 
-    pll_x, pll_y = PLL_X, round(oy + height - pll_height, 4)
+    # The PLL's pins sit on M5 tracks of its own origin, so the origin
+    # stands on a multiple of the M5 pitch.
+    pll_x = round(math.ceil(round(PLL_X / TRACKS["M5"][1], 6)) * TRACKS["M5"][1], 4)
+    pll_y = round(oy + height - pll_height, 4)
     keepout = [pll_x - PLL_KEEPOUT, pll_y - PLL_KEEPOUT,
                pll_x + pll_width + PLL_KEEPOUT, die_height]
 
@@ -784,11 +787,14 @@ proc cut_rows_under {x0 y0 x1 y1} {
                f"{keepout[2]:.3f} {keepout[3]:.3f}}}")
     tcl.append(f"cut_rows_under {keepout[0]:.3f} {keepout[1]:.3f} {keepout[2]:.3f} {keepout[3]:.3f}")
     tcl.append("")
-    tcl.append("# no signal wire over the PLL and its ring")
+    # The ring keeps cells out, and wires may cross it to reach the PLL's
+    # pins on its south edge.
+    pll_box = [pll_x, pll_y, pll_x + pll_width, pll_y + pll_height]
+    tcl.append("# no signal wire over the PLL")
     tcl.append("set block [ord::get_db_block]")
     tcl.append(f"foreach layer {{{' '.join(PLL_SIGNAL_KEEPOUT_LAYERS)}}} {{")
     tcl.append("  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] " +
-               " ".join(f"[$block micronsToDbu {v:.3f}]" for v in keepout))
+               " ".join(f"[$block micronsToDbu {v:.3f}]" for v in pll_box))
     tcl.append("}")
     Path(args.out, "macros.tcl").write_text("\n".join(tcl) + "\n")
 
