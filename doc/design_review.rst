@@ -230,9 +230,11 @@ alone, with these findings.
        fans out to the clock gates of all 64 lanes along the 260 um row;
        with assumed gate delays it needs about 423 ps of the top's 422 ps.
      - serious
-     - None in the RTL yet. The path is timed at every layout stage; if it
-       misses, the enable is computed in each lane group from its own copy
-       of the port control.
+     - None in the RTL yet. The path misses by about 200 ps at the global
+       route (decoder-28 and decoder-29), from the epoch register through
+       the tag compares into the capture clock gates. The planned fix is a
+       copy of the epoch register beside each row and the enable computed
+       in each lane group from its own copy of the port control.
      - Top layout runs from decoder-25 on.
    * - M2
      - The two-way merge now shares the boundary cycle with the slice's
@@ -252,8 +254,11 @@ alone, with these findings.
      - Already in the RTL: a finished record waits in a spare register and
        the read side starts no layer while a record is short of the port.
        The rule is now stated in the specification.
-     - Runs ``workload`` and ``unbalanced``; a case with a long scoreboard
-       stall in one slice of a row is not yet in the testbench.
+     - Case ``ahead``, in which one slice of each of two rows waits on a
+       recurring column at every layer while its partner runs ahead (about
+       5,800 cycles with a record in both the port and the spare register);
+       runs ``cases`` and ``stalls`` reach the same state for shorter
+       stretches.
    * - M4
      - Every window runs with epoch 1, so after a stop the first record of
        the next window can equal the row's last captured tag and be dropped

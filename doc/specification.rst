@@ -489,14 +489,14 @@ Size
 ``LANES`` is 64, the planned value, so a block moves through a slice in one
 cycle. The first synthesis of each level (slow corner, every register kept)
 gave these counts, which replace the first estimates of the plan (the top's
-from the synthesis after the merge loop change):
+from the synthesis after the broadcast enable change):
 
 ===============  ===============  ===============  ==========================
 level            first estimate   synthesis        registers
 ===============  ===============  ===============  ==========================
 slice            50,000           54,980           19,043
-top              35,000           64,925           20,583
-decoder          335,000          394,805          134,841
+top              35,000           64,889           20,607
+decoder          335,000          394,769          134,865
 ===============  ===============  ===============  ==========================
 
 The slice is 10% above its estimate. The top is nearly twice its estimate

@@ -11,7 +11,7 @@ which it reports against the reduced capacity. Instances include taps,
 memories and slices, and area is the placed design area with its
 utilization. A dash marks a figure that was not kept.
 
-From slice-29 on, the first figures are read after the clock tree and its
+From slice-29 and decoder-26 on, the first figures are read after the clock tree and its
 repair, with propagated clocks, setup at the slow corner and hold at the
 fast one, and the bracketed ones after the global route stage and its
 repair. Overflow is then that of the stage's first global route, at the
@@ -63,6 +63,8 @@ slice-37       slice    routed                 24.1 (10.6)       0 (0)          
 slice-38       slice    routed                 32.7 (0.4)        0 (0)                9.5    3,750     81,740     21,882 (66%)
 slice-39       slice    routed                 16.2 (-57.7)      0 (-58)              10.0   4,123     84,708     22,147 (67%)
 slice-40       slice    routed                 25.4 (7.2)        0 (0)                8.6    3,657     82,740     22,004 (67%)
+slice-41       slice    routed                 -- (--)           -- (--)              --     --        --         --
+slice-42       slice    routed                 30.6 (-30.2)      0 (-32)              6.3    110,447   86,147     22,210 (62%)
 decoder-1      decoder  power grid failed      --                --                   --     --        --         --
 decoder-2      decoder  placed                 -298.0 (-289.8)   -231,626 (-152,919)  56.2   256       123,201    --
 decoder-3      decoder  placed                 -261.5 (-257.7)   -84,670 (-68,473)    60.3   256       122,368    220,173 (65%)
@@ -87,6 +89,11 @@ decoder-21     decoder  placed                 -169.4 (-216.4)   -38,395 (-118,2
 decoder-22     decoder  placed                 -171.3 (-213.3)   -7,506 (-60,619)     16.7   28,402    124,557    221,006 (65%)
 decoder-23     decoder  placed                 -169.4 (-216.4)   -38,395 (-118,235)   17.4   6,045     124,152    220,828 (65%)
 decoder-24     decoder  setup repair failed    --                --                   --     --        --         --
+decoder-25     decoder  placed                 27.3 (-128.5)     -- (--)              15.2   --        115,300    -- (65%)
+decoder-26     decoder  global route failed    2.0 (--)          0 (--)               9.2    --        --         --
+decoder-27     decoder  global routed          -- (-140.5)       -- (-2,086)          --     --        156,459    222,826 (66%)
+decoder-28     decoder  global routed          -186.1 (-215.1)   -1,988 (-25,528)     9.7    --        169,751    239,905 (67%)
+decoder-29     decoder  routed, unfinished     -98.5 (-211.5)    -8,053 (-181,450)    10.0   --        178,904    --
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -197,6 +204,21 @@ decoder-21   the same at 35% fill, the current state, picture in
 decoder-22   decoder-21 with the outer rows' C2 and row merge logic left free
 decoder-23   decoder-21 with regions of the suggested type, same result
 decoder-24   decoder-21 at 28% fill, SLVT share of 21.6% after the repair
+slice-41     scan output buffers, the tie net renamed, M5 straps at 2.7 um;
+             the whole sign-off passed but for a bench race and the record,
+             and the slice finished at 67% (``slice-42.rst``)
+slice-42     outline sized for 62% when finished, 134.3 x 272.4 um, the
+             current state, ``SIGNOFF PASS`` (``slice-42.rst``)
+decoder-25   the new merge loop (row merge into C1, lift on a credit), views
+             of slice-40, placement and a trial global route only
+decoder-26   first clock tree at the top, with slice-41's finished views; the
+             global route found no access to 10,522 slice pins, which stood
+             off the M4 and M6 tracks (``decoder-26.rst``)
+decoder-27   slices on a 0.192 um grid; global route after the tree
+decoder-28   broadcast enable registered beside each gate, centre lanes in
+             regions, views of slice-42
+decoder-29   the PLL on the M5 tracks, its ring open to wires; the detailed
+             route left 4,021 violations and unrouted nets, the current state
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the
