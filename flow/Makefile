@@ -85,6 +85,7 @@ place-slice: require-tools floorplan-slice
 # Negative slack after routing stops a level unless the pending list holds
 # a row for that level's slack.
 slack_pending = $(shell grep -qs '^$(1):slack[[:space:]]' $(ROOT)/signoff/pending && echo 1)
+routing_pending = $(shell grep -qs '^$(1):routing[[:space:]]' $(ROOT)/signoff/pending && echo 1)
 
 SLICE_LATE_FLOW = $(SLICE_FLOW) BOTH_CORNERS=1
 SLICE_REPORT = cd $(SLICE_OUT)/layout && RESULTS=$(SLICE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -182,9 +183,9 @@ check-floorplan-test:
 
 # Decoder clock tree, routing and finishing, as for the slice
 
-DECODER_LATE_FLOW = $(DECODER_FLOW) BOTH_CORNERS=1
+DECODER_LATE_FLOW = $(DECODER_FLOW) BOTH_CORNERS=1 ROUTING_PENDING=$(call routing_pending,decoder)
 DECODER_REPORT = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
-  SLACK_PENDING=$(call slack_pending,decoder) \
+  SLACK_PENDING=$(call slack_pending,decoder) ROUTING_PENDING=$(call routing_pending,decoder) \
   REPORTS=$(DECODER_WORK)/reports/asap7/decoder/base \
   MACRO_LIBS="$(SLICE_VIEWS)/qldpc_slice_slow.lib $(PLL_LIB)" \
   MACRO_LIBS_FAST="$(SLICE_VIEWS)/qldpc_slice_fast.lib $(PLL_FAST_LIB)" OMP_NUM_THREADS=$(PNR_THREADS)

@@ -62,6 +62,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_settings.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_keep.tcl
+
 # Finishing
 # The slices' GDS is merged in; the PLL comes as an abstract only. Static
 # drop is judged by sign-off and by the project's own total check, so the

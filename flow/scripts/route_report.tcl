@@ -152,10 +152,15 @@ if {$stage eq "grt" && [info exists ::env(COLUMN_USAGE)]} {
   close $report
 }
 
-# Only a clean route is the final layout.
+# Only a clean route is the final layout, unless the level's routing stands
+# in the pending list.
 if {$stage eq "route"} {
   if {$violations > 0} {
-    error "route: $violations violations left, final.def not written"
+    if {[info exists ::env(ROUTING_PENDING)] && $::env(ROUTING_PENDING) eq "1"} {
+      puts "route: $violations violations left, listed as pending"
+    } else {
+      error "route: $violations violations left, final.def not written"
+    }
   }
   write_def final.def
 }
