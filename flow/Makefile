@@ -205,9 +205,13 @@ $(DECODER_OUT)/layout/final.def: $(DECODER_RESULTS)/5_1_grt.odb
 	$(DECODER_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(DECODER_REPORT) STAGE=route $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee route_report.log
 
+# With an unfinished route the final report's extraction stops on the
+# route's faults after the final database is written; while the routing is
+# pending the flow goes on from that database.
 $(DECODER_OUT)/layout/final.gds: $(DECODER_OUT)/layout/final.def
 	rm -f $(DECODER_RESULTS)/6_*
-	$(DECODER_LATE_FLOW) do-finish
+	$(DECODER_LATE_FLOW) do-finish || test "$(call routing_pending,decoder)" = 1
+	test -f $(DECODER_RESULTS)/6_final.odb -a -f $(DECODER_RESULTS)/6_final.def -a -f $(DECODER_RESULTS)/6_final.v
 	$(DECODER_LATE_FLOW) do-gds
 	cp $(DECODER_RESULTS)/6_final.def $(DECODER_OUT)/layout/final.def
 	cd $(DECODER_OUT)/layout && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \

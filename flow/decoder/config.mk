@@ -66,10 +66,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_keep.tcl
 
 # Finishing
-# The slices' GDS is merged in; the PLL comes as an abstract only. Static
+# The slices' GDS is merged in; the PLL comes as an abstract only, and the
+# kit's memories inside the slices have no layout. Static
 # drop is judged by sign-off and by the project's own total check, so the
 # flow's own analysis, which stops on M8 and M9 without resistance, is off.
 export ADDITIONAL_GDS = $(SLICE_GDS)
-export GDS_ALLOW_EMPTY = core_pll
+export GDS_ALLOW_EMPTY = core_pll|fake.*
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
