@@ -81,8 +81,57 @@ moves that to about 830 ps, against 640 ps for insertion from the PLL pin.
 Detailed route
 --------------
 
-decoder-29's detailed route ran 12 minutes on 8 threads and stopped with
+decoder-29's detailed route ran 14 minutes on 8 threads and stopped with
 4,021 violations and unrouted nets. The global route had 376 gcell edges
 over capacity, most on M5 in the spine. The unfinished route is kept and
 taken on to the GDS only while the top's routing stands in the pending list
 (``flow/scripts/route_keep.tcl``), so that every later check can run on it.
+After extraction of what was routed, the flow's report read:
+
+.. code-block:: text
+
+    route: 4021 violations left by the router
+    route: 20607 registers clocked at 200.0 to 783.4 ps, mean 682.3, spread 583.4
+    route: 6 slice clock pins clocked at 422.2 to 465.0 ps, mean 455.9, spread 42.9
+    route: negative slack after extraction, setup -187.0 ps, hold 0.9 ps, listed as pending
+
+The flow's final report then stopped on the route's faults (RCX-0577,
+1,219 faults, no parasitics kept) after writing the final database, so the
+top has no SPEF of its own, and flat timing across both levels could not
+run. The GDS was written from that database with the slices' GDS merged
+in; its picture is ``pictures/decoder-29.png``.
+
+Whole sign-off run on decoder-29
+--------------------------------
+
+The sign-off command was run whole on decoder-29 (the layout of commit
+69a2ef8, judged against that commit's pending list). Its checks that had ended when
+this record was written (the router check, DRC, LVS, static drop and the
+clock checks were still running, and the session's end stopped them):
+
+.. code-block:: text
+
+    PASS  design, bench (16 of 16), coverage, mutants
+    pass  size, antenna, placement, grid, macros, power, corners (their pending rows removed)
+    OPEN  structure    fail unread_input: s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]
+    OPEN  crossings    fail unlisted/func: 22274 crossings with no [[crossing]] entry
+    OPEN  equiv        fail macros: 96 of 8197 macro inputs differ: u_slice5/scan_in[0] ...
+    OPEN  rtl          error registers: 3 of 20607 undecided: u_spine.u_readout.fetch_slice[0..2]
+    OPEN  gatesim      fail final/test=both_resets: fails from seed1, seed2, seed3, ones:
+                       BENCH FAIL core in reset: synd_ready 1 corr_valid 0 (at 1215.841 ns)
+    OPEN  slack        setup/func/SS: -0.17116 ns, u_slice3/lmin_data[938] to
+                       g_group[6].g_row[1].g_lane[4].u_lane.row_record[5]; 1024 of 49458 endpoints miss
+                       hold/func/FF: -0.008858 ns, synd_data[57] to u_spine.u_syndrome.beat_data[57]
+                       hold/shift/SS: -0.031676 ns, synd_data[56] to u_spine.u_syndrome.beat_data[56]
+    OPEN  electrical   slew/func/SS: 114 pins over; worst 0.4837 ns (at most 0.32)
+    OPEN  parasitics   2 of 160239 loaded nets have no parasitics (two clock leaf nets)
+
+The unread inputs are the byte offsets of an AXI4-Lite port of whole words,
+and are now listed under ``[[allow]]``; the crossings now have entries for
+the synchronizers, both resets and the load FIFO's words. Neither has been
+judged by a whole run since. The worst setup path in sign-off is the C0 to
+C1 row merge (design review item M2), which the flow's own report had not
+shown first. The gate-level failure of ``both_resets`` on the top's final
+netlist is new, is seen from every start, and has no diagnosis yet; the same
+run passes on RTL and on the synthesized netlist. It stays in as a listed
+miss.

@@ -52,6 +52,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# The port takes whole 32-bit words and ignores address bits 1:0, as the
+# interface specification states.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte offsets within a 32-bit word, which an AXI4-Lite port of whole words ignores"
+
+# Clock-domain crossings, all between the AXI domain and the core domain
+# (core_clk in func mode, test_clk in the test modes)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.core_rst", "u_load_fifo.ack", "u_load_fifo.rd_closed", "u_load_fifo.rd_gray", "u_load_fifo.request", "u_load_fifo.wr_gray", "u_pll.locked"]
+reason = "two-stage synchronizer wrappers: the load FIFO's Gray pointers and its clear handshake, the core-in-reset flag into the AXI domain, and the PLL lock into both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clocking.u_core_reset_sync.stage"]
+reason = "the asynchronous core reset enters only its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+to = ["u_clocking.u_axi_reset_sync.stage"]
+reason = "the asynchronous AXI reset enters only its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_load_fifo.g_entry[*].entry"]
+reason = "load FIFO words, read in the core domain only below the synchronized write pointer"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/decoder.sdc"]

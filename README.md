@@ -22,8 +22,8 @@ Each figure names the run that made it. slice-42 and decoder-29 were made
 at commit afb01db; the bench, mutation and coverage figures come from the
 whole sign-off run of slice-42 on the same RTL. `runs/README.rst` has the
 run table. The slice is signed off (`SIGNOFF PASS`). The top has a clock
-tree and a global route, but its detailed route is unfinished and it misses
-timing, so the design is **not signed off**.
+tree, a global route and a GDS, but its detailed route is unfinished and it
+misses timing, so the design is **not signed off**.
 
 | target (specification) | required | measured | source |
 |---|---|---|---|
@@ -75,10 +75,14 @@ Open (each stands in `signoff/pending` with its figure):
 - The top's detailed route leaves 4,021 violations and unrouted nets. The
   unfinished route is carried on to the GDS while it stands in the pending
   list, so that the later checks run on it.
-- The whole sign-off of the top, flat timing across both levels and the
-  total static drop need the finished top. On the finished slice alone,
-  flat timing passes (setup +35.7 ps, hold +8.3 ps, insertion 237.0 ps,
-  skew 31.6 ps).
+- The top reached a GDS (decoder-29), and a whole sign-off run on it is
+  recorded in `runs/decoder-26.rst` as far as it got: its worst setup path
+  is the C0 to C1 row merge (-171.2 ps, design review item M2), and the
+  gate-level bench fails run `both_resets` on the top's final netlist
+  (`synd_ready` high while the core is in reset), a miss with no diagnosis
+  yet. Flat timing across both levels and the total static drop need a
+  finished top with its own SPEF. On the finished slice alone, flat timing
+  passes (setup +35.7 ps, hold +8.3 ps, insertion 237.0 ps, skew 31.6 ps).
 - The stream budgets against the forwarded clocks are not checked.
 - Mutation survivors that no port shows, each explained in `runs/mutants.rst`.
 
