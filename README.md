@@ -59,8 +59,8 @@ Closed:
   is also proved equal to its RTL by the project's own proof.
 - CI (`make ci`) runs the benches with mutants and coverage at both levels,
   both levels' flows through routing to GDS, the early checks, the
-  floorplan check, the equivalence proof of both levels' finished netlists
-  and the four-state reset check. `make signoff` rebuilds every level to GDS
+  floorplan check, the equivalence proof of the finished slice netlist and
+  of the top's synthesized netlist, and the four-state reset check. `make signoff` rebuilds every level to GDS
   and runs the sign-off command and the own checks.
 
 Open (each stands in `signoff/pending` with its figure):
@@ -114,7 +114,9 @@ It runs the model's unit tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, synthesis and the flow
 at full size through routing to GDS at both levels, `signoff run --early`
 on each level's placed DEF, the floorplan check, the equivalence proof of
-both levels' finished netlists and the four-state reset check. A router
+the finished slice netlist and of the top's synthesized netlist, and the
+four-state reset check. The top's finished netlist is not proved yet (see
+`signoff/pending`). A router
 violation or negative slack after routing fails it unless
 `signoff/pending` lists that level's routing or slack. `.ci/run` installs
 what it needs and calls it.
