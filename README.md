@@ -18,9 +18,10 @@ spine on the east edge. `runs/pictures/decoder-29.png` shows the placed top.
 
 ## Targets and results
 
-Each figure names the run that made it. slice-42 and decoder-29 were made
-at commit afb01db; the bench, mutation and coverage figures come from the
-whole sign-off run of slice-42 on the same RTL. `runs/README.rst` has the
+Each figure names the run that made it. slice-42 was made with the slice
+flow of commit afb01db (unchanged since) and decoder-29 with the flow of
+commit 69a2ef8, both on the RTL of commit 03897e2; the bench, mutation and
+coverage figures come from the whole sign-off run of slice-42. `runs/README.rst` has the
 run table. The slice is signed off (`SIGNOFF PASS`). The top has a clock
 tree, a global route and a GDS, but its detailed route is unfinished and it
 misses timing, so the design is **not signed off**.
