@@ -106,8 +106,9 @@ Whole sign-off run on decoder-29
 
 The sign-off command was run whole on decoder-29 (the layout of commit
 69a2ef8, judged against that commit's pending list). Its checks that had ended when
-this record was written (the router check, DRC, LVS, static drop and the
-clock checks were still running, and the session's end stopped them):
+the run was stopped (the router check, DRC, LVS, static drop and the clock
+checks were still running after 55 minutes, and were stopped to free the
+machine for a CI run):
 
 .. code-block:: text
 
