@@ -120,7 +120,8 @@ four-state reset check. The top's finished netlist is not proved yet (see
 `signoff/pending`). A router
 violation or negative slack after routing fails it unless
 `signoff/pending` lists that level's routing or slack. `.ci/run` installs
-what it needs and calls it.
+what it needs and calls it. A run on a fresh clone took about 70 minutes,
+most of it in the benches' mutation checks and the top's detailed route.
 
     make signoff
 
