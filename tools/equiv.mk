@@ -24,19 +24,22 @@ cmp -s $(6)/synth/$(1).v $(7) || echo "note: the netlist of the hint run differs
 endef
 
 # Both sides lose scan_out and run with scan_en held low, so the check holds
-# before and after the scan chains are stitched. An x of the RTL (reads past
-# the end of an array, as the findings list) may take any value in the
-# netlist, which needs free registers. eqcheck refuses paths through links
-# and inputs in its own folder, so it runs in the real folder with its
+# before and after the scan chains are stitched. On the top the stitch also
+# drives the slices' scan_in pins, which the RTL ties low and a slice reads
+# only in shift, so the netlist's copy ties them low again. An x of the RTL
+# (reads past the end of an array, as the findings list) may take any value
+# in the netlist, which needs free registers. eqcheck refuses paths through
+# links and inputs in its own folder, so it runs in the real folder with its
 # inputs in in/.
-# $(call equiv_prove,top,sources,libraries,black boxes,folder,netlist,job)
+# $(call equiv_prove,top,sources,libraries,black boxes,folder,netlist,job[,pins to tie low])
 define equiv_prove
 mkdir -p $(5)/in
 rm -rf $(5)/eqcheck.work.* $(5)/report.json $(5)/eqcheck.log $(5)/job.yaml
 $(GATESYN) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(4)) \
   --remove-port scan_out --threads $(EQUIV_THREADS) --findings $(5)/in/findings.txt \
   -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 || { cat $(5)/ref.log; exit 1; }
-python3 $(TOOLS_DIR)/equiv/remove_ports.py $(6) $(5)/in/net.v --top $(1) --port scan_out
+python3 $(TOOLS_DIR)/equiv/remove_ports.py $(6) $(5)/in/net.v --top $(1) --port scan_out \
+  $(addprefix --tie-low ,$(8))
 sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(abspath $(3))))|" \
   -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
   $(TOOLS_DIR)/equiv/$(7) > $(5)/job.yaml
@@ -82,4 +85,4 @@ $(EQUIV_DECODER_STAGES): $(DECODER_STAMP)
 EQUIV_DECODER_NETLIST ?= $(DECODER_NETLIST)
 
 equiv-decoder: $(EQUIV_DECODER_STAGES)
-	$(call equiv_prove,qldpc_decoder,$(DECODER_RTL),$(DECODER_LIBS),$(DECODER_BOXES),$(EQUIV_DECODER),$(EQUIV_DECODER_NETLIST),decoder.yaml)
+	$(call equiv_prove,qldpc_decoder,$(DECODER_RTL),$(DECODER_LIBS),$(DECODER_BOXES),$(EQUIV_DECODER),$(EQUIV_DECODER_NETLIST),decoder.yaml,qldpc_slice:scan_in)
