@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 FLOW_DIR := $(ROOT)/flow
 -include $(ROOT)/tools/tools.mk
+-include $(ROOT)/tools/layout.mk
 
 BUILD_DIR ?= $(ROOT)/build
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -149,7 +150,7 @@ DECODER_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   FLOW_DIR=$(FLOW_DIR) FLOORPLAN_DIR=$(DECODER_OUT)/floorplan \
   DECODER_NETLIST=$(DECODER_NETLIST) DECODER_SDC=$(DECODER_SDC) \
   SLICE_VIEWS=$(SLICE_VIEWS) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) \
-  PLL_FAST_LIB=$(PLL_FAST_LIB) SLICE_GDS=$(SLICE_GDS) \
+  PLL_FAST_LIB=$(PLL_FAST_LIB) SLICE_GDS=$(SLICE_GDS) LAYOUT_TOOL_TCL=$(LAYOUT_TOOL_TCL_decoder) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 floorplan-decoder:

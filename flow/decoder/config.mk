@@ -25,6 +25,9 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_decoder.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_decoder_post.tcl
 
+# settings of the layout tool itself (tools/), sourced by the floorplan step
+export LAYOUT_TOOL_TCL
+
 # scan
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch_decoder.tcl
@@ -60,6 +63,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Global route, as in the slice
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_settings.tcl
+# Hold repair at the global route pads only the ends that miss by more than
+# 40 ps. The global route's estimates clocked the top's registers 130 ps
+# later than the tree step and the extracted route did (means of 809.8 ps
+# against 680.5 and 682.3 on decoder-29) and the slice clock pins 70 ps
+# later, so about 60 ps of the hold misses that it saw between the slices
+# and the spine were not there after routing, and it had put in 20,189 hold
+# buffers. The tree step's repair keeps its margin of 10 ps.
+export GRT_HOLD_SLACK_MARGIN = -40
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Detailed route
