@@ -1,0 +1,23 @@
+# Timing ECO on the routed top, run between the detailed route and the fill
+
+# The layout tool's repair on extracted wires: it buffers and resizes for the
+# hold and setup misses that remain after routing, reroutes the nets that it
+# touched, extracts again and keeps a round only where timing gains. Both
+# corners are loaded, so hold is repaired at the fast corner and setup at the
+# slow one, with the same 10 ps of hold margin as the tree step.
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(OMP_NUM_THREADS)
+source $::env(FLOW_DIR)/scripts/corner_libs.tcl
+read_db $::env(RESULTS)/5_2_route.odb
+read_sdc $::env(RESULTS)/5_1_grt.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+repair_routed_timing -setup_margin 0 -hold_margin 10 -rounds 2 \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_db $::env(RESULTS)/5_2_route.odb
