@@ -202,8 +202,17 @@ $(DECODER_RESULTS)/5_1_grt.odb: $(DECODER_RESULTS)/4_cts.odb
 	$(DECODER_LATE_FLOW) do-5_1_grt
 	$(DECODER_REPORT) STAGE=grt $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee grt_report.log
 
+# The timing ECO works on the routed database before the fill, and the
+# database as routed is kept beside it.
 $(DECODER_OUT)/layout/final.def: $(DECODER_RESULTS)/5_1_grt.odb
-	$(DECODER_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(DECODER_LATE_FLOW) do-5_2_route
+	cp $(DECODER_RESULTS)/5_2_route.odb $(DECODER_RESULTS)/5_2_route_before_eco.odb
+	cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) \
+	  MACRO_LIBS="$(SLICE_VIEWS)/qldpc_slice_slow.lib $(PLL_LIB)" \
+	  MACRO_LIBS_FAST="$(SLICE_VIEWS)/qldpc_slice_fast.lib $(PLL_FAST_LIB)" \
+	  DONT_USE_CELLS="$(DONT_USE)" OMP_NUM_THREADS=$(PNR_THREADS) \
+	  $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco.log
+	$(DECODER_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(DECODER_REPORT) STAGE=route $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee route_report.log
 
 # With an unfinished route the final report's extraction stops on the
