@@ -808,13 +808,29 @@ module qldpc_tb;
   int axi_settle = 0;
 
   bit edge_core_reset;
+  bit edge_core_scan;
   logic edge_synd_valid;
   bit edge_synd_offered;
   logic [64:0] edge_synd_beat;
   logic edge_corr_ready;
 
+  // With scan_en high every flop shifts scan data instead of taking its reset,
+  // and test_mode changes the core clock and the lock gating, so the reset
+  // rules judge only edges taken with both low. Both inputs change on the AXI
+  // clock, which can fall at the very instant of a core edge. The flops may
+  // then have taken either value, so such an edge counts as a scan edge too.
+  realtime scan_change_time = -1.0;
+  realtime synd_rise_time = -1.0;
+
+  always @(scan_en or test_mode) begin
+    scan_change_time = $realtime;
+    if (scan_change_time == synd_rise_time) edge_core_scan = 1;
+  end
+
   always @(posedge synd_clk) begin
+    synd_rise_time = $realtime;
     edge_core_reset = !rst_n || core_pll_model_pkg::hold_unlocked;
+    edge_core_scan = scan_en !== 1'b0 || test_mode !== 1'b0 || scan_change_time == synd_rise_time;
     edge_synd_valid = synd_valid;
     edge_synd_offered = synd_offered;
     edge_synd_beat = {synd_last, synd_data};
@@ -831,9 +847,9 @@ module qldpc_tb;
   always @(negedge synd_clk) begin
     #(MONITOR_NS);
     if (monitors_on) begin
-      if (core_low_edges >= RESET_SETTLE_EDGES && (synd_ready !== 1'b0 || corr_valid !== 1'b0))
+      if (!edge_core_scan && core_low_edges >= RESET_SETTLE_EDGES && (synd_ready !== 1'b0 || corr_valid !== 1'b0))
         fail($sformatf("core in reset: synd_ready %b corr_valid %b", synd_ready, corr_valid));
-      if (!edge_core_reset && core_low_edges >= RESET_SETTLE_EDGES && synd_ready !== 1'b0)
+      if (!edge_core_scan && !edge_core_reset && core_low_edges >= RESET_SETTLE_EDGES && synd_ready !== 1'b0)
         fail("synd_ready high in the first cycle after a core reset");
       if (synd_waiting && edge_synd_beat !== prev_edge_synd_beat)
         fail("syndrome beat changed while waiting for synd_ready");
@@ -841,7 +857,7 @@ module qldpc_tb;
           (corr_valid !== 1'b1 || {corr_last, corr_converged, corr_iterations, corr_data} !== prev_corr_beat))
         fail("correction beat changed or dropped while corr_ready was low");
     end
-    core_low_edges = edge_core_reset ? core_low_edges + 1 : 0;
+    core_low_edges = (edge_core_reset && !edge_core_scan) ? core_low_edges + 1 : 0;
     if (edge_core_reset) core_settle = 8;
     else if (core_settle > 0) core_settle--;
     synd_waiting = edge_synd_valid === 1'b1 && edge_synd_offered && prev_synd_ready !== 1'b1;
@@ -854,6 +870,7 @@ module qldpc_tb;
   // The random phase ends at a falling edge, after the rising edge that took
   // its last inputs, so each edge is judged by the phase it was taken in.
   bit edge_random_phase;
+  bit edge_axi_scan;
   logic edge_axi_aresetn;
   logic edge_awvalid;
   logic edge_wvalid;
@@ -863,6 +880,7 @@ module qldpc_tb;
 
   always @(posedge axi_aclk) begin
     edge_random_phase = random_phase;
+    edge_axi_scan = scan_en !== 1'b0 || test_mode !== 1'b0;
     edge_axi_aresetn = axi_aresetn;
     edge_awvalid = s_axi_awvalid;
     edge_wvalid = s_axi_wvalid;
@@ -886,7 +904,7 @@ module qldpc_tb;
 
   always @(negedge axi_aclk) begin
     #(MONITOR_NS);
-    if (monitors_on && !edge_random_phase) begin
+    if (monitors_on && !edge_axi_scan) begin
       if (axi_low_edges >= RESET_SETTLE_EDGES &&
           (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
            s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
@@ -895,6 +913,8 @@ module qldpc_tb;
       if (edge_axi_aresetn && axi_low_edges >= RESET_SETTLE_EDGES &&
           (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
         fail("AXI ready in the first cycle after an AXI reset");
+    end
+    if (monitors_on && !edge_random_phase) begin
       if (axi_settle == 0 && edge_axi_aresetn) begin
         if (prev_bvalid && !edge_bready && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== prev_bresp))
           fail("write response changed or dropped while bready was low");
@@ -918,7 +938,7 @@ module qldpc_tb;
       end
     end
     if (!edge_axi_aresetn) begin
-      axi_low_edges++;
+      axi_low_edges = edge_axi_scan ? 0 : axi_low_edges + 1;
       axi_settle = 8;
       aw_count = 0;
       w_count = 0;
@@ -1416,7 +1436,6 @@ module qldpc_tb;
 
   task automatic both_resets();
     axi_align();
-    random_phase = 0;
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
     fork
@@ -1429,6 +1448,9 @@ module qldpc_tb;
         rst_n = 1'b1;
       end
     join
+    // A scan shift can leave any state behind, so the handshake monitors
+    // resume only once both resets have been applied in functional mode.
+    random_phase = 0;
     shadow_reset();
     abandon_frames();
   endtask
