@@ -203,15 +203,21 @@ $(DECODER_RESULTS)/5_1_grt.odb: $(DECODER_RESULTS)/4_cts.odb
 	$(DECODER_REPORT) STAGE=grt $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee grt_report.log
 
 # The timing ECO works on the routed database before the fill, and the
-# database as routed is kept beside it.
+# database as routed is kept beside it. Its passes repair the func mode, then
+# the hold of the shift mode, whose stream inputs count from another mean
+# clock arrival, then the func mode again.
+DECODER_ECO = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_DIR=$(FLOW_DIR) ECO_SDC=$(DECODER_SDC) \
+  MACRO_LIBS="$(SLICE_VIEWS)/qldpc_slice_slow.lib $(PLL_LIB)" \
+  MACRO_LIBS_FAST="$(SLICE_VIEWS)/qldpc_slice_fast.lib $(PLL_FAST_LIB)" \
+  DONT_USE_CELLS="$(DONT_USE)" OMP_NUM_THREADS=$(PNR_THREADS)
+
 $(DECODER_OUT)/layout/final.def: $(DECODER_RESULTS)/5_1_grt.odb
 	$(DECODER_LATE_FLOW) do-5_2_route
 	cp $(DECODER_RESULTS)/5_2_route.odb $(DECODER_RESULTS)/5_2_route_before_eco.odb
-	cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) \
-	  MACRO_LIBS="$(SLICE_VIEWS)/qldpc_slice_slow.lib $(PLL_LIB)" \
-	  MACRO_LIBS_FAST="$(SLICE_VIEWS)/qldpc_slice_fast.lib $(PLL_FAST_LIB)" \
-	  DONT_USE_CELLS="$(DONT_USE)" OMP_NUM_THREADS=$(PNR_THREADS) \
-	  $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco.log
+	$(DECODER_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_func.log
+	$(DECODER_ECO) ECO_MODE=shift $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_shift.log
+	$(DECODER_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_func2.log
 	$(DECODER_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(DECODER_REPORT) STAGE=route $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee route_report.log
 
