@@ -461,7 +461,11 @@ AXI writes to apertures and settings pass through an asynchronous FIFO with
 Gray-coded pointers into the core domain, and a registered load bus takes
 them down the spine to the slices. Memory writes wait in the FIFO while a
 window is running; settings are taken at once, and each window latches the
-settings at its start.
+settings at its start. The core side takes each word from the FIFO into a
+word register and applies it in the next cycle, because the FIFO's read
+multiplexer and the decode of a word together took more than a cycle. A
+memory write leaves the FIFO only while no window is running, so it counts
+as pending until it is applied.
 
 A reset of either domain, or a loss of lock, clears both FIFO pointers
 through a request and acknowledge handshake. The write side stays closed
@@ -489,14 +493,14 @@ Size
 ``LANES`` is 64, the planned value, so a block moves through a slice in one
 cycle. The first synthesis of each level (slow corner, every register kept)
 gave these counts, which replace the first estimates of the plan (the top's
-from the synthesis after the broadcast enable change):
+from the synthesis after the load path's word register was added):
 
 ===============  ===============  ===============  ==========================
 level            first estimate   synthesis        registers
 ===============  ===============  ===============  ==========================
 slice            50,000           54,980           19,043
-top              35,000           64,889           20,607
-decoder          335,000          394,769          134,865
+top              35,000           65,178           20,656
+decoder          335,000          394,058          134,914
 ===============  ===============  ===============  ==========================
 
 The slice is 10% above its estimate. The top is nearly twice its estimate

@@ -1,8 +1,11 @@
 // Load path: applies load FIFO words in the core domain.
-// Settings go straight into the cfg registers, and the marker that ends a
-// resend marks them valid. Column map writes go to the spine, and slice
-// words down the registered load bus, one a cycle while mem_hold is low. A
-// memory write that waits holds every word behind it.
+// A word leaves the FIFO when it can be applied, which for a memory write
+// means while mem_hold is low, and is applied from a word register in the
+// next cycle, because the FIFO's read mux and the decode of a word don't fit
+// in one cycle together. Settings go into the cfg registers, and the marker
+// that ends a resend marks them valid. Column map writes go to the spine, and
+// slice words down the registered load bus. A memory write that waits holds
+// every word behind it in the FIFO.
 module qldpc_load_path
   import qldpc_pkg::*;
 #(
@@ -41,18 +44,41 @@ module qldpc_load_path
   // Issue, register stages of the bus and the slice's own input register
   localparam int IDLE_CYCLES = 4;
 
+  // Word register
+  // A memory write leaves the FIFO only while mem_hold is low, so that it
+  // shows as pending in STATUS until it is applied. One that left in the
+  // cycle in which mem_hold rose is applied a cycle later, still in time for
+  // the sequencer's first look at ld_idle.
+  logic                 word_valid;
+  logic [WORD_BITS-1:0] word;
+  logic                 word_take;
+
+  assign fifo_take = !rst && fifo_valid && (!fifo_word[WORD_BITS-1] || !mem_hold);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      word_valid <= 1'b0;
+    else
+      word_valid <= fifo_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_take)
+      word <= fifo_word;
+  end
+
+  assign word_take = word_valid;
+
   // Word fields
   logic [1:0]  kind;
   logic [13:0] address;
   logic [31:0] data;
   logic        is_memory;
 
-  assign kind = fifo_word[WORD_BITS-1 -: 2];
-  assign address = fifo_word[45:32];
-  assign data = fifo_word[31:0];
+  assign kind = word[WORD_BITS-1 -: 2];
+  assign address = word[45:32];
+  assign data = word[31:0];
   assign is_memory = kind[1];
-
-  assign fifo_take = !rst && fifo_valid && (!is_memory || !mem_hold);
 
   // Settings
   always_ff @(posedge clk) begin
@@ -62,7 +88,7 @@ module qldpc_load_path
       cfg_columns <= 9'(MAX_COLUMNS);
       for (int p = 0; p < LAYERS; p++)
         cfg_layer_order[p*POS_BITS +: POS_BITS] <= POS_BITS'(p);
-    end else if (fifo_take && kind == KIND_SETTING) begin
+    end else if (word_take && kind == KIND_SETTING) begin
       if (address[5]) begin
         // One compare per entry: the Yosys reading used by the mutation
         // run wrote a multiplied part-select base wrongly.
@@ -83,7 +109,7 @@ module qldpc_load_path
   always_ff @(posedge clk) begin
     if (rst || !fifo_open)
       cfg_valid <= 1'b0;
-    else if (fifo_take && kind == KIND_MARKER)
+    else if (word_take && kind == KIND_MARKER)
       cfg_valid <= 1'b1;
   end
 
@@ -92,11 +118,11 @@ module qldpc_load_path
     if (rst)
       cmap_write <= 1'b0;
     else
-      cmap_write <= fifo_take && kind == KIND_COLUMN_MAP;
+      cmap_write <= word_take && kind == KIND_COLUMN_MAP;
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_take && kind == KIND_COLUMN_MAP) begin
+    if (word_take && kind == KIND_COLUMN_MAP) begin
       cmap_address <= address[CMAP_ADDR_BITS-1:0];
       cmap_data <= data[2:0];
     end
@@ -108,7 +134,7 @@ module qldpc_load_path
   logic [31:0]             issue_data;
   logic                    slice_write;
 
-  assign slice_write = fifo_take && kind == KIND_SLICE;
+  assign slice_write = word_take && kind == KIND_SLICE;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
@@ -147,7 +173,7 @@ module qldpc_load_path
   always_ff @(posedge clk) begin
     if (rst)
       idle_count <= '0;
-    else if (fifo_take && is_memory)
+    else if (word_take && is_memory)
       idle_count <= 3'(IDLE_CYCLES);
     else if (idle_count != '0)
       idle_count <= idle_count - 1'b1;

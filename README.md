@@ -31,7 +31,7 @@ misses timing, so the design is **not signed off**.
 | core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps | slice: +37.3 ps setup and +8.0 ps hold over every mode and corner in sign-off; top: -98.5 ps after the clock tree, -211.5 ps at the global route | slice-42, decoder-29 |
 | iteration at 64 lanes, full window | at most 450 cycles | 285 cycles (cycle model: 283) | bench run `workload` |
 | lanes per slice (`LANES`) | 32 to 64, planned 64 | 64 | `rtl/qldpc_pkg.sv` |
-| cells | about 335,000 (first estimate) | 6 x 54,980 + 64,889 = 394,769 after synthesis; the planned sizes are corrected in the specification | `runs/synthesis.rst`, slice-42 |
+| cells | about 335,000 (first estimate) | 6 x 54,980 + 65,178 = 394,058 after synthesis; the planned sizes are corrected in the specification | `runs/synthesis.rst`, slice-42 |
 | SRAMs, PLL | 192 and one | 192 (32 a slice) and one | netlists |
 | SLVT share | at most 35% | slice 6.1%, top 13.9% after placement | `runs/own-checks.rst` |
 | partition utilization | 62% | 62.2% on the finished slice (cells, taps and macros over the core) | slice-42 |
