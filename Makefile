@@ -132,7 +132,7 @@ route-decoder final-decoder: synth-decoder
 # Every step runs even if an earlier one fails, so that a run shows how far
 # each level gets, and any failure fails the whole.
 # The top is laid out on the finished slice's views, and the equivalence
-# proof takes the finished slice's netlist and the top's synthesized one.
+# proof takes the finished netlist of each level.
 CI_STEPS := test-model bench synth place-slice final-slice place-decoder early route-decoder \
   final-decoder check-floorplan equiv-final xcheck
 
@@ -152,14 +152,14 @@ check-floorplan:
 	$(MAKE) -C flow check-floorplan-test
 
 SLICE_FINAL_NETLIST := $(BUILD)/slice/layout/work/results/asap7/slice/base/6_final.v
+DECODER_FINAL_NETLIST := $(BUILD)/decoder/layout/work/results/asap7/decoder/base/6_final.v
 
-# The top's finished netlist is not proved yet: its scan stitch rewires the
-# slices' scan inputs, which the proof compares as box inputs, so the top
-# is proved on its synthesized netlist until those pins are taken out of the
-# comparison.
+# The last netlist of each level's layout against its RTL
 equiv-final:
 	test -f $(SLICE_FINAL_NETLIST) || { echo "no finished slice: run make final-slice"; exit 1; }
-	$(MAKE) equiv EQUIV_SLICE_NETLIST=$(abspath $(SLICE_FINAL_NETLIST))
+	test -f $(DECODER_FINAL_NETLIST) || { echo "no finished top: run make final-decoder"; exit 1; }
+	$(MAKE) equiv EQUIV_SLICE_NETLIST=$(abspath $(SLICE_FINAL_NETLIST)) \
+	  EQUIV_DECODER_NETLIST=$(abspath $(DECODER_FINAL_NETLIST))
 
 # Sign-off
 # Every level is rebuilt to GDS and judged whole, the slice first, then the

@@ -45,12 +45,15 @@ lib = { slow = "build/slice/views/qldpc_slice_slow.lib", typical = "build/slice/
 
 # Scan is stitched after the first global placement. The RTL declares the
 # ports and ties the outputs low, so the final netlist is compared with the
-# shift enable and the test mode held off.
+# shift enable and the test mode held off. The stitch also drives each
+# slice's scan_in pins from the top's chains, where the RTL ties them low.
+# With scan_en low a slice never reads them, so they are held low for the
+# comparison.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan chains are stitched by location after the first global placement, and they also drive the slices' scan_in pins, which a slice reads only while scan_en is high"
 
 # The port takes whole 32-bit words and ignores address bits 1:0, as the
 # interface specification states.
