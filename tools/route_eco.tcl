@@ -4,7 +4,9 @@
 # hold and setup misses that remain after routing, reroutes the nets that it
 # touched, extracts again and keeps a round only where timing gains. Both
 # corners are loaded, so hold is repaired at the fast corner and setup at the
-# slow one, with the same 10 ps of hold margin as the tree step. The flow's
+# slow one, with the same 10 ps of hold margin as the tree step. Setup gets
+# 10 ps of margin too, since sign-off read decoder-32's worst path 4 ps
+# slower than this repair's extraction did (-0.6 ps against +3.4). The flow's
 # constraints are those of the func mode. A pass with ECO_MODE set reads the
 # project's SDC in that sign-off mode instead, because the stream inputs'
 # hold in the test modes counts from another mean clock arrival.
@@ -23,7 +25,7 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-repair_routed_timing -setup_margin 0 -hold_margin 10 -rounds 2 \
+repair_routed_timing -setup_margin 10 -hold_margin 10 -rounds 2 \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
