@@ -4,12 +4,11 @@
 # hold and setup misses that remain after routing, reroutes the nets that it
 # touched, extracts again and keeps a round only where timing gains. Both
 # corners are loaded, so hold is repaired at the fast corner and setup at the
-# slow one, with the same 10 ps of hold margin as the tree step. Setup gets
-# 10 ps of margin too, since sign-off read decoder-32's worst path 4 ps
-# slower than this repair's extraction did (-0.6 ps against +3.4). The flow's
-# constraints are those of the func mode. A pass with ECO_MODE set reads the
-# project's SDC in that sign-off mode instead, because the stream inputs'
-# hold in the test modes counts from another mean clock arrival.
+# slow one, with the margins that the flow passes (ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN, in ps). The flow's constraints are those of the func mode.
+# A pass with ECO_MODE set reads the project's SDC in that sign-off mode
+# instead, because the stream inputs' hold in the test modes counts from
+# another mean clock arrival.
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(OMP_NUM_THREADS)
 source $::env(FLOW_DIR)/scripts/corner_libs.tcl
@@ -25,7 +24,7 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-repair_routed_timing -setup_margin 10 -hold_margin 10 -rounds 2 \
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -rounds 2 \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
