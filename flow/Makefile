@@ -206,8 +206,16 @@ $(DECODER_RESULTS)/5_1_grt.odb: $(DECODER_RESULTS)/4_cts.odb
 # database as routed is kept beside it. Its passes repair the func mode, then
 # the hold of the shift mode, whose stream inputs count from another mean
 # clock arrival, then the func mode again.
+# Hold keeps the tree step's 10 ps of margin. Setup keeps 40 ps: sign-off
+# read decoder-32's worst path 4 ps slower than the repair's extraction, and
+# flat timing measures the port budgets from the mean clock arrival over the
+# slices' registers too, which lies about 35 ps earlier than the top's own
+# (synd_ready at -24.7 ps flat and +11.6 ps at the top, decoder-33).
+ECO_SETUP_MARGIN ?= 40
+ECO_HOLD_MARGIN ?= 10
 DECODER_ECO = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_DIR=$(FLOW_DIR) ECO_SDC=$(DECODER_SDC) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   MACRO_LIBS="$(SLICE_VIEWS)/qldpc_slice_slow.lib $(PLL_LIB)" \
   MACRO_LIBS_FAST="$(SLICE_VIEWS)/qldpc_slice_fast.lib $(PLL_FAST_LIB)" \
   DONT_USE_CELLS="$(DONT_USE)" OMP_NUM_THREADS=$(PNR_THREADS)
