@@ -101,6 +101,10 @@ TOTAL_IR_MEMORY_LIBS ?= $(foreach memory,fakeregfile_64x64 fakeregfile_128x64 fa
   fakeram7_128x64 fakeram7_256x32,$(TOTAL_IR_PLATFORM)/lib/NLDM/$(memory).lib)
 TOTAL_IR_DECODER_LIBS ?= $(BUILD_DIR)/slice/views/qldpc_slice_slow.lib $(CHECKS_ROOT)/views/core_pll_slow.lib
 TOTAL_IR_CORNER ?= SS
+# Each level's cells draw their power on the bench's workload, as sign-off's
+# power check of that level wrote it.
+TOTAL_IR_SLICE_POWER ?= $(BUILD_DIR)/signoff/slice/power/instances.tsv
+TOTAL_IR_DECODER_POWER ?= $(BUILD_DIR)/signoff/decoder/power/instances.tsv
 TOTAL_IR_MEMORY_MW ?= fakeram7_64x256=1.8 fake*=1.0
 TOTAL_IR_PLL_MW ?= core_pll=3.0
 TOTAL_IR_PCT ?= 3
@@ -113,11 +117,12 @@ TOTAL_IR = $(PYTHON) $(CHECKS_DIR)/total_ir.py --slice $(TOTAL_IR_DIR)/slice \
   --decoder $(TOTAL_IR_DIR)/decoder --slice-limit $(TOTAL_IR_SLICE_PCT) \
   --top-limit $(TOTAL_IR_DECODER_PCT)
 
-# $(call total_ir_level,level,odb,sdc,macro libs,macro powers,block result)
+# $(call total_ir_level,level,odb,sdc,macro libs,macro powers,block result,instance power)
 define total_ir_level
 mkdir -p $(TOTAL_IR_DIR)/$(1)
 PLATFORM_DIR=$(TOTAL_IR_PLATFORM) CORNER=$(TOTAL_IR_CORNER) LEVEL=$(1) OUT=$(TOTAL_IR_DIR)/$(1) \
   THREADS=$(TOTAL_IR_THREADS) ODB=$(2) SDC=$(3) MACRO_LIBS="$(4)" MACRO_MW="$(5)" BLOCK_RESULT=$(6) \
+  INSTANCE_POWER=$(7) \
   $(PNR_EXE) -exit $(CHECKS_DIR)/total_ir.tcl > $(TOTAL_IR_DIR)/$(1)/run.log 2>&1 || \
   { tail -n 20 $(TOTAL_IR_DIR)/$(1)/run.log; echo "total IR: the $(1) run failed"; exit 1; }
 endef
@@ -128,9 +133,11 @@ total-ir:
 	test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (tools/tools.mk)"; exit 1; }
 	test -f $(TOTAL_IR_SLICE_ODB) || { echo "no slice database $(TOTAL_IR_SLICE_ODB)"; exit 1; }
 	test -f $(TOTAL_IR_DECODER_ODB) || { echo "no top database $(TOTAL_IR_DECODER_ODB)"; exit 1; }
+	test -f $(TOTAL_IR_SLICE_POWER) || { echo "no workload power of the slice $(TOTAL_IR_SLICE_POWER): run its sign-off"; exit 1; }
+	test -f $(TOTAL_IR_DECODER_POWER) || { echo "no workload power of the top $(TOTAL_IR_DECODER_POWER): run its sign-off"; exit 1; }
 	rm -rf $(TOTAL_IR_DIR)/slice $(TOTAL_IR_DIR)/decoder $(TOTAL_IR_DIR)/report.txt
-	$(call total_ir_level,slice,$(TOTAL_IR_SLICE_ODB),$(TOTAL_IR_SLICE_SDC),$(TOTAL_IR_MEMORY_LIBS),$(TOTAL_IR_MEMORY_MW),)
-	$(call total_ir_level,decoder,$(TOTAL_IR_DECODER_ODB),$(TOTAL_IR_DECODER_SDC),$(TOTAL_IR_DECODER_LIBS),$(TOTAL_IR_PLL_MW),$(TOTAL_IR_DIR)/slice/result.tsv)
+	$(call total_ir_level,slice,$(TOTAL_IR_SLICE_ODB),$(TOTAL_IR_SLICE_SDC),$(TOTAL_IR_MEMORY_LIBS),$(TOTAL_IR_MEMORY_MW),,$(TOTAL_IR_SLICE_POWER))
+	$(call total_ir_level,decoder,$(TOTAL_IR_DECODER_ODB),$(TOTAL_IR_DECODER_SDC),$(TOTAL_IR_DECODER_LIBS),$(TOTAL_IR_PLL_MW),$(TOTAL_IR_DIR)/slice/result.tsv,$(TOTAL_IR_DECODER_POWER))
 	status=0; $(TOTAL_IR) --limit $(TOTAL_IR_PCT) > $(TOTAL_IR_DIR)/report.txt || status=$$?; \
 	cat $(TOTAL_IR_DIR)/report.txt; exit $$status
 

@@ -99,8 +99,10 @@ def judge(args):
         return 100.0 * volts / supply
 
     print(f"supply {1e3 * supply:.1f} mV at {inner['corner']}")
-    print(f"slice: {inner['power_mw']:.2f} mW with its memories, {inner['parasitics']} wires, {inner['database']}")
-    print(f"top: {len(slices)} slices of {block_mw:.2f} mW, {outer['parasitics']} wires, {outer['database']}")
+    print(f"slice: {inner['power_mw']:.2f} mW with its memories, {inner['parasitics']} wires, "
+          f"{inner.get('activity', 'default')} activity, {inner['database']}")
+    print(f"top: {len(slices)} slices of {block_mw:.2f} mW, {outer['parasitics']} wires, "
+          f"{outer.get('activity', 'default')} activity, {outer['database']}")
 
     lines = []
     failed = False

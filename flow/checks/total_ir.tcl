@@ -165,6 +165,41 @@ foreach inst [$block getInsts] {
   incr macros
 }
 set cell_mw [expr {$design_mw - $liberty_macro_mw}]
+set activity "default"
+
+# Cell power of the workload
+# Sign-off's power run writes each instance's power on the bench's workload,
+# which is about twice what the default activity gives. Every standard cell
+# then draws that power, and one missing from the file stops the run.
+if {[info exists ::env(INSTANCE_POWER)] && $::env(INSTANCE_POWER) ne ""} {
+  set channel [open $::env(INSTANCE_POWER)]
+  gets $channel header
+  if {[lindex [split $header "\t"] 0] ne "instance" || [lindex [split $header "\t"] end] ne "total_w"} {
+    error "total_ir: $::env(INSTANCE_POWER) has no instance and total_w columns"
+  }
+  set workload [dict create]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line "\t"]
+    dict set workload [lindex $fields 0] [lindex $fields end]
+  }
+  close $channel
+  set cell_mw 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $workload $name]} {
+      error "total_ir: no workload power for $name in $::env(INSTANCE_POWER)"
+    }
+    set watts [dict get $workload $name]
+    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    set cell_mw [expr {$cell_mw + 1e3 * $watts}]
+    incr cells
+  }
+  set activity "workload of $::env(INSTANCE_POWER), $cells cells"
+}
 set power_mw [expr {$cell_mw + $set_macro_mw}]
 puts [format "total_ir: %s draws %.3f mW, cells %.3f mW, %d macros %.3f mW" \
   $design $power_mw $cell_mw $macros $set_macro_mw]
@@ -181,6 +216,7 @@ puts $result "design\t$design"
 puts $result "database\t$::env(ODB)"
 puts $result "corner\t$corner"
 puts $result "parasitics\t$parasitics"
+puts $result "activity\t$activity"
 foreach rail $rails {
   puts $result "supply_${rail}_v\t[dict get $supply $rail]"
   puts $result "feed_${rail}\t[dict get $feed $rail]"
