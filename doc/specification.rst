@@ -487,6 +487,16 @@ slices, counts iterations, decides on convergence, stops the slices, and
 reads the decisions out in block column order through the column map.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit da768fe, the last change to ``rtl/``. Both
+levels then reached GDS, met timing in every mode and corner, and passed
+every sign-off check but the top's static drop, whose miss lies in how the
+drop is computed rather than in the logic. After freeze an RTL change needs
+a reason from a report, a review or a failing test.
+
+
 Size
 ----
 
@@ -499,8 +509,8 @@ from the synthesis after the load path's word register was added):
 level            first estimate   synthesis        registers
 ===============  ===============  ===============  ==========================
 slice            50,000           54,980           19,043
-top              35,000           65,178           20,656
-decoder          335,000          394,058          134,914
+top              35,000           65,212           20,656
+decoder          335,000          394,092          134,914
 ===============  ===============  ===============  ==========================
 
 The slice is 10% above its estimate. The top is nearly twice its estimate
@@ -551,8 +561,22 @@ messages cross check bank 1, and the worst column is at 67% (slice-28 in
 the run records), still above the 60% aim. The priors sit above the check
 banks and the schedule memory at the south end.
 
-The slice outline follows from its synthesized area at 62% utilization; the
-figures above are corrected at the first placement.
+The slice outline follows from its synthesized area at 62% utilization
+(cells, taps and macros over the core), and the die from the slice outline,
+the spine and the strips. At RTL freeze the outline is fixed as below, from
+the floorplan of the finished slice (62.2%):
+
+=====================  ============================  ==================
+item                   fixed outline                 core
+=====================  ============================  ==================
+slice                  134.298 x 272.430 um          1.08 um margin
+die                    390.798 x 919.620 um          1.08 um margin
+spine                  80.042 um wide
+channels               10 um
+=====================  ============================  ==================
+
+The die is 1 : 2.35, a little longer than the plan's 1 : 2.2, because the
+slice came out 272.4 um tall against its estimate of 260 um.
 
 
 Clock tree, power and test
