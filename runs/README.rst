@@ -94,6 +94,12 @@ decoder-26     decoder  global route failed    2.0 (--)          0 (--)         
 decoder-27     decoder  global routed          -- (-140.5)       -- (-2,086)          --     --        156,459    222,826 (66%)
 decoder-28     decoder  global routed          -186.1 (-215.1)   -1,988 (-25,528)     9.7    --        169,751    239,905 (67%)
 decoder-29     decoder  routed, unfinished     -98.5 (-211.5)    -8,053 (-181,450)    10.0   --        178,904    --
+decoder-30     decoder  routed, 0 violations   -2.0 (-118.8)     -4 (-596)            10.0   --        120,947    236,110 (66%)
+decoder-31     decoder  routed, ECO            -37.9 (-158.1)    -- (--)              7.1    --        120,326    --
+decoder-32     decoder  routed, ECO            -88.0 (-189.6)    -4,355 (-3,123)      7.2    --        121,497    236,376 (66%)
+decoder-33     decoder  routed, ECO            -88.0 (-189.6)    -4,355 (-3,123)      7.2    --        121,497    236,376 (66%)
+decoder-34     decoder  routed, ECO            -208.3 (-151.3)   -4,885 (-4,999)      2.5    --        --         --
+decoder-35     decoder  routed, ECO            -88.0 (-189.6)    -4,355 (-3,123)      7.2    --        121,497    236,376 (66%)
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -218,7 +224,20 @@ decoder-27   slices on a 0.192 um grid; global route after the tree
 decoder-28   broadcast enable registered beside each gate, centre lanes in
              regions, views of slice-42
 decoder-29   the PLL on the M5 tracks, its ring open to wires; the detailed
-             route left 4,021 violations and unrouted nets, the current state
+             route left 4,021 violations and unrouted nets
+decoder-30   no crosstalk buffering into the slices, hold at the global route
+             padded only beyond 40 ps; routed with no violation
+             (``decoder-30.rst``)
+decoder-31   load path word register (first form), timing ECO after the
+             route
+decoder-32   load path word register as committed, core clock mux kept from
+             repairs, ECO passes on func and shift (``decoder-30.rst``)
+decoder-33   10 ps of setup margin in the ECO; whole sign-off, every check
+             passed but the static drop (``decoder-30.rst``)
+decoder-34   the synd_ready register in a region beside its pin; -88.8 ps
+             after the ECO on its D input, dropped (``decoder-30.rst``)
+decoder-35   40 ps of setup margin in the ECO, flat timing met; the current
+             state (``decoder-30.rst``)
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the
