@@ -9,81 +9,81 @@ the memories and the per-column datapath (32 SRAMs each), and a spine of top
 logic merges their minima, applies the syndrome, decides convergence, and
 runs the syndrome and correction streams, an AXI4-Lite port and the PLL.
 
-<img src="runs/pictures/slice-42.png" alt="Routed slice: memory columns alternating with datapath slabs, pins on the east edge" height="400">
+<img src="runs/pictures/decoder-35.png" alt="Routed decoder: two columns of three slices beside the spine, the PLL at the north-west corner" height="400">
 
-The picture is the routed slice of run slice-42 (`runs/`), which passed the
-whole sign-off: four columns of register files alternate with datapath
-slabs, the three larger memories stand at the ends, and the pins face the
-spine on the east edge. `runs/pictures/decoder-29.png` shows the placed top.
+The picture is the routed top of run decoder-35 (`runs/`): two columns of
+three slices (the east column mirrored) flank the spine, whose darker middle
+is the centre merge, and the PLL stands against the north edge.
+`runs/pictures/slice-42.png` shows the routed slice.
 
 ## Targets and results
 
-Each figure names the run that made it. slice-42 was made with the slice
-flow of commit afb01db (unchanged since) and decoder-29 with the flow of
-commit 69a2ef8, both on the RTL of commit 03897e2; the bench, mutation and
-coverage figures come from the whole sign-off run of slice-42. `runs/README.rst` has the
-run table. The slice is signed off (`SIGNOFF PASS`). The top has a clock
-tree, a global route and a GDS, but its detailed route is unfinished and it
-misses timing, so the design is **not signed off**.
+Each figure names the run that made it. slice-42 and decoder-35 were built
+with the flow of commit 7f1a030 on the RTL of commit da768fe (RTL
+freeze); slice-42 was rebuilt at that state and signed off again with the
+same figures, and the sign-off figures of the top come from the whole run
+recorded in `runs/decoder-30.rst`. The slice is signed off (`SIGNOFF PASS`). The top passes every
+check of the sign-off command but the static drop, which stays open with a
+'tool:' reason (below), so the design is **not signed off**.
 
 | target (specification) | required | measured | source |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps | slice: +37.3 ps setup and +8.0 ps hold over every mode and corner in sign-off; top: -98.5 ps after the clock tree, -211.5 ps at the global route | slice-42, decoder-29 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps | slice: +37.3 ps setup, +8.0 ps hold over every mode and corner in sign-off; top: +7.0 ps setup, +8.3 ps hold over every mode and corner in sign-off; flat across both levels: +13.6 ps setup, +8.3 ps hold | slice-42, decoder-35 |
 | iteration at 64 lanes, full window | at most 450 cycles | 285 cycles (cycle model: 283) | bench run `workload` |
 | lanes per slice (`LANES`) | 32 to 64, planned 64 | 64 | `rtl/qldpc_pkg.sv` |
-| cells | about 335,000 (first estimate) | 6 x 54,980 + 65,178 = 394,058 after synthesis; the planned sizes are corrected in the specification | `runs/synthesis.rst`, slice-42 |
+| cells | about 335,000 (first estimate) | 6 x 54,980 + 65,212 = 394,092 after synthesis; the planned sizes are corrected in the specification | `runs/synthesis.rst` |
 | SRAMs, PLL | 192 and one | 192 (32 a slice) and one | netlists |
-| SLVT share | at most 35% | slice 6.1%, top 13.9% after placement | `runs/own-checks.rst` |
+| SLVT share | at most 35% | slice 6.2%, top 10.3%, both levels 6.9% of standard cells | own check, decoder-35 |
 | partition utilization | 62% | 62.2% on the finished slice (cells, taps and macros over the core) | slice-42 |
-| outline | about 1 : 2.2, channels at most 12 um | slice 134.3 x 272.4 um; die 390.8 x 919.6 um (1 : 2.35), 10 um channels | slice-42, decoder-29 |
-| routing layers | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6; top set to M2 to M7 | slice-42 |
+| outline (fixed at RTL freeze) | about 1 : 2.2, channels at most 12 um | slice 134.298 x 272.430 um; die 390.798 x 919.620 um (1 : 2.35), 10 um channels | slice-42, decoder-35 |
+| routing layers | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6, top on M2 to M7, no net above | sign-off routing |
 | PLL keep-out | 10 um for cells, no signal or core strap over the PLL | placement blockage on the ring, obstruction and grid cut-out over the PLL, checked on the placed DEF | `flow/check_floorplan.py` |
-| insertion delay, skew | 640 ps from the PLL pin, 120 ps, across both levels | slice alone: 237.0 ps and 31.6 ps (flat timing); top: registers up to about 830 ps from the PLL pin at the global route | slice-42, decoder-29 |
-| static IR drop | 3% per core rail (1% slice, 2% top), 2% VDDA/VSSA | slice 0.73% VDD, 0.72% VSS in sign-off; top not measured | slice-42 |
-| stream budgets | 370 ps syndromes, 330 ps corrections, 590 ps AXI | constrained against the core clock as the locked limits ask; against the forwarded clocks unchecked | `constraints/decoder.sdc` |
+| insertion delay, skew | 640 ps from the PLL pin, 120 ps, across both levels | 625.7 ps and 91.3 ps at the slow corner, 427.2 ps and 77.0 ps at the fast one (flat timing) | decoder-35 |
+| static IR drop | 3% per core rail (1% slice, 2% top), 2% VDDA/VSSA | slice 0.73% in sign-off; top: sign-off reads 10.9% (open, 'tool:'); own check with the specification's SRAM power: 0.54% in the slice plus 0.63% at the slices' pins, 1.17% in all (VDD; VSS 1.13%) | slice-42, decoder-35 |
+| stream budgets | 370 ps syndromes, 330 ps corrections, 590 ps AXI | met against the core clock, as the locked limits ask; against the forwarded clocks unchecked | sign-off slack |
 
 ## Status
+
+The RTL is frozen at commit da768fe (see the specification, section RTL
+freeze). The outline is fixed there too: slice 134.298 x 272.430 um, die
+390.798 x 919.620 um.
 
 Closed:
 
 - Specification (`doc/specification.rst`), interface specification with
   every port, register, reset and conflict outcome (`doc/interface.rst`),
-  and the review tables (`doc/design_review.rst`), including the review of
-  the changed merge loop.
+  and the review tables (`doc/design_review.rst`).
 - Bit-exact reference model, schedule generator, cycle model and eight
   generated cases; their unit tests pass.
-- Full-size RTL of both levels and the top-level testbench. Its runs pass
-  at both levels, on RTL and on the slice's synthesized and routed netlists.
-- The slice, from synthesis to GDS, signed off whole (`runs/slice-42.rst`):
-  every check passes, with 0.73% static drop, coverage of 99.4% of lines and
-  98.9% of branches, and 28 of 30 mutants caught. The routed slice netlist
-  is also proved equal to its RTL by the project's own proof.
-- CI (`make ci`) runs the benches with mutants and coverage at both levels,
-  both levels' flows through routing to GDS, the early checks, the
-  floorplan check, the equivalence proof of the finished slice netlist and
-  of the top's synthesized netlist, and the four-state reset check. `make signoff` rebuilds every level to GDS
-  and runs the sign-off command and the own checks.
+- Full-size RTL of both levels and the top-level testbench. Its 11 runs
+  pass on RTL and on the synthesized and final netlists of both levels,
+  from three random starts and from all ones.
+- The slice, from synthesis to GDS, signed off whole (`runs/slice-42.rst`).
+- The top, from synthesis to GDS with the slices merged: routed with no
+  violation, a timing ECO on the routed database, and every sign-off check
+  passed but the static drop (`runs/decoder-30.rst`): setup and hold in
+  every mode at every corner, clocks and port skew, slew and load, routing,
+  DRC (on the windows that the command draws), LVS, equivalence, crossings,
+  gate-level runs, coverage (99.6% of lines, 99.2% of branches) and mutants
+  (27 of 30).
+- The project's own checks on the finished levels: flat timing across both
+  levels with each slice's SPEF, scan shift through every chain, the SLVT
+  share, partition utilization and the total static drop. The project's
+  proof of both finished netlists against the RTL passes in CI.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top misses timing by about 210 ps at the global route
-  (`runs/decoder-26.rst`): the epoch register into the C1 capture enables
-  of all rows (design review item M1), the broadcast registers into the
-  slices, and a clock tree whose insertion exceeds 640 ps. These call for
-  RTL changes (a copy of the epoch register beside each row, the capture
-  enable computed in each lane group) and regions for the outer rows' merge
-  logic, so RTL freeze is not declared.
-- The top's detailed route leaves 4,021 violations and unrouted nets. The
-  unfinished route is carried on to the GDS while it stands in the pending
-  list, so that the later checks run on it.
-- The top reached a GDS (decoder-29), and a whole sign-off run on it is
-  recorded in `runs/decoder-26.rst` as far as it got: its worst setup path
-  is the C0 to C1 row merge (-171.2 ps, design review item M2), and the
-  gate-level bench fails run `both_resets` on the top's final netlist
-  (`synd_ready` high while the core is in reset), a miss with no diagnosis
-  yet. Flat timing across both levels and the total static drop need a
-  finished top with its own SPEF. On the finished slice alone, flat timing
-  passes (setup +35.7 ps, hold +8.3 ps, insertion 237.0 ps, skew 31.6 ps).
+- Static drop at the top (`decoder:ir`, 'tool:'). The command counts each
+  slice at 287.8 mW, which adds the specification's SRAM power for this
+  analysis to the memories' Liberty power (258.8 mW of memories where the
+  specification gives 32.8 mW), and its solver feeds each slice's current
+  in at the middle of each of its 50 M6 pin shapes. It reads 10.9% at those
+  points. The project's own check stands in: with the specification's SRAM
+  power it reads 1.17% in all (0.54% in the slice, 0.63% at the
+  slices' pins). The solver that sign-off runs reads 2.1 to
+  2.3% at the slices' pins on the same power, above the top's 2% share,
+  because of those feed points. M8 and M9 at half the pitch brought that to
+  1.6% in run decoder-36, which routed clean but is not signed off yet.
 - The stream budgets against the forwarded clocks are not checked.
 - Mutation survivors that no port shows, each explained in `runs/mutants.rst`.
 
@@ -113,15 +113,14 @@ the tools named in `tools/README.rst`. The test command is:
 
 It runs the model's unit tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, synthesis and the flow
-at full size through routing to GDS at both levels, `signoff run --early`
-on each level's placed DEF, the floorplan check, the equivalence proof of
-the finished slice netlist and of the top's synthesized netlist, and the
-four-state reset check. The top's finished netlist is not proved yet (see
-`signoff/pending`). A router
-violation or negative slack after routing fails it unless
-`signoff/pending` lists that level's routing or slack. `.ci/run` installs
-what it needs and calls it. A run on a fresh clone took about 70 minutes,
-most of it in the benches' mutation checks and the top's detailed route.
+at full size through routing, the timing ECO and GDS at both levels,
+`signoff run --early` on each level's placed DEF, the floorplan check, the
+equivalence proof of the finished netlist of each level, and the
+four-state reset check. A router violation or negative slack after routing
+fails it unless `signoff/pending` lists that level's routing or slack.
+`.ci/run` installs what it needs and calls it. A run on a fresh clone of
+commit 5b81cb9 passed all 12 steps in 48 minutes, while a sign-off run
+shared the machine.
 
     make signoff
 
