@@ -100,6 +100,7 @@ decoder-32     decoder  routed, ECO            -88.0 (-189.6)    -4,355 (-3,123)
 decoder-33     decoder  routed, ECO            -88.0 (-189.6)    -4,355 (-3,123)      7.2    --        121,497    236,376 (66%)
 decoder-34     decoder  routed, ECO            -208.3 (-151.3)   -4,885 (-4,999)      2.5    --        --         --
 decoder-35     decoder  routed, ECO            -88.0 (-189.6)    -4,355 (-3,123)      7.2    --        121,497    236,376 (66%)
+decoder-36     decoder  routed, ECO            -108.4 (-127.4)   -4,871 (-1,636)      3.1    --        122,568    236,373 (66%)
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -238,6 +239,9 @@ decoder-34   the synd_ready register in a region beside its pin; -88.8 ps
              after the ECO on its D input, dropped (``decoder-30.rst``)
 decoder-35   40 ps of setup margin in the ECO, flat timing met; the current
              state (``decoder-30.rst``)
+decoder-36   M8 and M9 at a 12.5 um pitch; the drop at the slices' pins
+             falls by a third, +1.3 ps after the ECO, not signed off
+             (``decoder-30.rst``)
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the

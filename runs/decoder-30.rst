@@ -1,4 +1,4 @@
-Top routed clean, an ECO on the routed database, and sign-off (decoder-30 to decoder-35)
+Top routed clean, an ECO on the routed database, and sign-off (decoder-30 to decoder-36)
 ========================================================================================
 
 decoder-29 ended its detailed route with 4,021 violations and signed off at
@@ -155,11 +155,25 @@ decoder-33 it read 0.54% in the slice, 0.63% at the slices' pins and 1.17%
 in all, against 3%. The same inputs in the solver that sign-off runs read
 13.2 to 14.3 mV (2.1 to 2.3%) at the slices' pins, since it feeds each
 slice at those 50 points. The sign-off item stays open with a 'tool:'
-reason. A denser M8 and M9 mesh (half the 25 um pitch) would shorten the M7
-and M8 segments next to the feed points. It was started as decoder-36, on
-an estimate of the drop at 287.8 mW a slice, and stopped during placement
-once the own check on the specification's power read 0.63%, so it gave no
-figures.
+reason.
+
+A denser M8 and M9 mesh, at half the 25 um pitch, shortens the M7 and M8
+segments next to the feed points. decoder-36 is decoder-35 with that mesh.
+It routed with no violation, and the ECO stopped at +1.3 ps of setup, since
+the placement moved with the mesh's vias (-127.4 ps at the global route
+against -189.6). The solver that sign-off runs, with each slice at the
+specification's 61.9 mW and the top's own cells left out, read at the
+slices' pins:
+
+=======  =====================  =====================
+rail     decoder-35 (25 um)     decoder-36 (12.5 um)
+=======  =====================  =====================
+VDD      14.3 mV (2.28%)        10.2 mV (1.62%)
+VSS      13.8 mV (2.19%)         9.4 mV (1.50%)
+=======  =====================  =====================
+
+decoder-36 was not signed off, so decoder-35 stays the current state. A
+first start of decoder-36 was stopped during placement and gave no figures.
 
 Flat port timing (decoder-33 to decoder-35)
 -------------------------------------------
@@ -198,3 +212,22 @@ flat hold, fast          +8.3        +8.3
 insertion, slow          625.5       625.7
 skew, slow               91.5        91.3
 =======================  ==========  ==========
+
+Own checks on decoder-35
+------------------------
+
+``make own-checks`` ran on slice-42 and decoder-35 (the total drop after
+sign-off's power run of decoder-35, whose instance power it reads):
+
+.. code-block:: text
+
+    flat timing          setup +13.6 ps, hold +8.3 ps, insertion 625.7 ps
+                         (slow) and 427.2 ps (fast), skew 91.3 and 77.0 ps
+    scan shift           slice 16 of 16 chains; top 25 of 25 chains,
+                         134,914 flops, 1,142 to 5,575 a chain
+    SLVT share           slice 6.15%, top 10.30%, both levels 6.88%
+    partition use        62.2%
+    total static drop    VDD 3.40 + 3.94 = 7.34 mV (1.17%), VSS 1.13%
+
+The project's proof of each finished netlist against the RTL (``make
+equiv-final``) passed at both levels.
