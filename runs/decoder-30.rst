@@ -231,3 +231,28 @@ sign-off's power run of decoder-35, whose instance power it reads):
 
 The project's proof of each finished netlist against the RTL (``make
 equiv-final``) passed at both levels.
+
+Sign-off of decoder-35
+----------------------
+
+The whole sign-off of decoder-35 ran with ``--record`` for 70 minutes and
+ended ``SIGNOFF OPEN decoder (not signed off): 28 passed; open: ir``. Its
+figures are in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+    slack     setup/func/SS        +7.0 ps  synd_valid to synd_ready$_DFF_P_/D
+              output_setup/func/SS +59.6 ps synd_ready$_DFF_P_/QN to synd_ready
+              hold, worst of all   +8.3 ps
+    clocks    port skew 23.8 ps, top registers' skew 67.8 ps
+    routing   0 violations; drc 0 judged markers (457,709 in stock rules)
+    lvs       pass; gatesim, equiv, rtl, crossings pass
+    coverage  lines 99.6%, branches 99.2%; mutants 90% (27 of 30)
+    ir        drop/VDD 10.855 % at u_slice1, open with its 'tool:' row
+
+Two earlier whole runs of decoder-35 did not count. In the first, size,
+equiv and gatesim found no synthesized netlist, because a make of the
+equivalence target in the same build folder was writing it again at the
+run's start. The second was stopped by the kernel's out-of-memory killer
+during routing, while two drop analyses of the side experiment ran beside
+it.

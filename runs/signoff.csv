@@ -1,4 +1,21 @@
 name,figure,value
+decoder,bench_cycles,28250
+decoder,bench_iteration_cycles,285
+decoder,bench_lanes,64
+decoder,cell_area_um2,14879.1
+decoder,core_area_um2,356560
+decoder,die_area_um2,359386
+decoder,excepted_endpoints,462
+decoder,exceptions,14
+decoder,hold_slack_ns,0.00829
+decoder,iteration_cycles_at_64_lanes,285
+decoder,max_delays_ns,12.2222
+decoder,period_ns,10
+decoder,power_mw,1750.47
+decoder,setup_slack_ns,0.007024
+decoder,synth_cells,65205
+decoder,timed_endpoints,149094
+decoder,wire_length_um,3.03268e+06
 slice,bench_cycles,28250
 slice,bench_iteration_cycles,285
 slice,bench_lanes,64
