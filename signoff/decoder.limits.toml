@@ -42,17 +42,21 @@ period_ns = 10.0
 name = "*"
 uncertainty_ns = [0.008, 0.022]
 
+# The streams are timed against their forwarded clocks (synd_clk, corr_clk)
+# at the block's pins.
 [[timing.port]]
 name = "synd_*"
 modes = ["func"]
 input_ns = [0.0, 0.37]
 output_ns = [0.0, 0.37]
+against = "pin"
 
 [[timing.port]]
 name = "corr_*"
 modes = ["func"]
 input_ns = [0.0, 0.33]
 output_ns = [0.0, 0.33]
+against = "pin"
 
 [[timing.port]]
 name = "s_axi_*"
@@ -71,3 +75,16 @@ load_ff = 10
 figure = "iteration_cycles_at_64_lanes"
 value = "bench_iteration_cycles * bench_lanes / 64"
 max = 450
+
+# Outline fixed at RTL freeze: 390.798 x 919.620 um
+[[goal]]
+figure = "die_width_um"
+max = 390.80
+
+[[goal]]
+figure = "die_height_um"
+max = 919.63
+
+[[goal]]
+figure = "die_area_um2"
+max = 359390
