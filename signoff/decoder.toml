@@ -1,5 +1,5 @@
 # Decoder top level
-include = "signoff/decoder.limits.toml"
+include = ["signoff/decoder.limits.toml", "signoff/decoder.power.toml"]
 design = "design.json"
 patience = 4
 
