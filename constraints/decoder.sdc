@@ -88,33 +88,9 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival $core]
 set axi_outside [at_mean_arrival axi_clk]
 
-# Syndrome and correction streams
-# The streams are timed against the core clock at the registers, which the
-# limits ask for. The forwarded clocks leave through one fixed buffer each,
-# so the board sees them about one buffer delay after the launch edge.
-set synd_inputs [get_ports {synd_valid synd_data[*] synd_last}]
-set synd_outputs [get_ports synd_ready]
-set corr_inputs [get_ports corr_ready]
-set corr_outputs [get_ports {corr_valid corr_data[*] corr_last corr_converged corr_iterations[*]}]
-if {$mode eq "func"} {
-  set synd_budget 370
-  set corr_budget 330
-} else {
-  set synd_budget [expr {0.2 * $core_period}]
-  set corr_budget [expr {0.2 * $core_period}]
-}
-set_input_delay {*}$core_outside -max $synd_budget $synd_inputs
-set_input_delay {*}$core_outside -min 0 $synd_inputs
-set_output_delay {*}$core_outside -max $synd_budget $synd_outputs
-set_output_delay {*}$core_outside -min 0 $synd_outputs
-set_input_delay {*}$core_outside -max $corr_budget $corr_inputs
-set_input_delay {*}$core_outside -min 0 $corr_inputs
-set_output_delay {*}$core_outside -max $corr_budget $corr_outputs
-set_output_delay {*}$core_outside -min 0 $corr_outputs
-
 # Forwarded clocks
-# Generated on the ports so that the board's view of the streams is on
-# record. No data is timed against them (see above).
+# The core clock leaves on synd_clk and corr_clk through one fixed buffer
+# each, taken from the tree like a register's clock pin.
 if {$mode eq "func"} {
   set core_source [get_pins u_pll/clk_out]
 } else {
@@ -122,6 +98,35 @@ if {$mode eq "func"} {
 }
 create_generated_clock -name synd_clk -source $core_source -master_clock $core -divide_by 1 [get_ports synd_clk]
 create_generated_clock -name corr_clk -source $core_source -master_clock $core -divide_by 1 [get_ports corr_clk]
+
+# Syndrome and correction streams
+# The syndrome source and the correction sink run on the forwarded clocks,
+# so each budget counts from the rising edge at that clock's pin and the
+# capture is the next rising edge there. The tester does the same in the
+# test modes, where the forwarded clocks come from test_clk, since the
+# registers that capture the streams are clocked later than the rest of the
+# core to match the pins.
+set synd_inputs [get_ports {synd_valid synd_data[*] synd_last}]
+set synd_outputs [get_ports synd_ready]
+set corr_inputs [get_ports corr_ready]
+set corr_outputs [get_ports {corr_valid corr_data[*] corr_last corr_converged corr_iterations[*]}]
+set synd_outside [list -clock synd_clk]
+set corr_outside [list -clock corr_clk]
+if {$mode eq "func"} {
+  set synd_budget 370
+  set corr_budget 330
+} else {
+  set synd_budget [expr {0.2 * $core_period}]
+  set corr_budget [expr {0.2 * $core_period}]
+}
+set_input_delay {*}$synd_outside -max $synd_budget $synd_inputs
+set_input_delay {*}$synd_outside -min 0 $synd_inputs
+set_output_delay {*}$synd_outside -max $synd_budget $synd_outputs
+set_output_delay {*}$synd_outside -min 0 $synd_outputs
+set_input_delay {*}$corr_outside -max $corr_budget $corr_inputs
+set_input_delay {*}$corr_outside -min 0 $corr_inputs
+set_output_delay {*}$corr_outside -max $corr_budget $corr_outputs
+set_output_delay {*}$corr_outside -min 0 $corr_outputs
 
 # AXI4-Lite port
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]

@@ -42,9 +42,37 @@ port                   dir  bits   clock       function
 =====================  ===  =====  ==========  ==================================================
 
 Both streams are synchronous to the core clock, which leaves the block on
-``synd_clk`` and ``corr_clk``. Their budgets are 370 ps (syndromes) and
-330 ps (corrections) against those clocks; AXI has 590 ps against
-``axi_aclk``.
+``synd_clk`` and ``corr_clk``. The syndrome source and the correction sink
+run on those clocks as they see them at the block's pins, and every transfer
+uses rising edges only:
+
+=================  ===============================  ================================
+stream             source and sink                   window at the block's pins
+=================  ===============================  ================================
+syndrome inputs    the source launches on a rising   valid from 370 ps after the
+(``synd_valid``,   edge of ``synd_clk``, and the     launching edge of ``synd_clk``
+``synd_data``,     block captures on the next one    until that edge's successor,
+``synd_last``)                                       and held at least until the
+                                                     launching edge itself (0 ps)
+``synd_ready``     the block launches on a rising    changes at the earliest at the
+                   edge of ``synd_clk``, and the     launching edge and settles at
+                   source captures on the next one   most 370 ps before the next
+``corr_ready``     the sink launches on a rising     as the syndrome inputs, with
+                   edge of ``corr_clk``, and the     330 ps
+                   block captures on the next one
+correction         the block launches on a rising    changes at the earliest at the
+outputs            edge of ``corr_clk``, and the     launching edge and settles at
+                   sink captures on the next one     most 330 ps before the next
+=================  ===============================  ================================
+
+So the source may take up to 370 ps from its clock edge to the block's pins,
+and it sees ``synd_ready`` 370 ps before the edge that captures it, which
+leaves it the rest of the cycle for its own logic and setup. The correction
+sink has 330 ps in the same way. The block's registers that capture a
+stream input are clocked a little later than the rest of the core (the
+specification, Clock tree, power and test), so that they see the edge about
+when the source does. AXI has 590 ps against ``axi_aclk``, counted from the
+mean clock arrival at the AXI registers.
 
 
 Syndrome stream
