@@ -56,23 +56,43 @@ if {$mode eq "func"} {
 # Drivers and loads
 # Timing views of a block are written with SDC_NO_DRIVERS set, because the
 # view would otherwise fold the clock port's driver into every arc.
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
 if {![info exists ::env(SDC_NO_DRIVERS)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 10 $outputs
+set_load 10 [all_outputs]
 
-# Port paths
-# Every port is registered on both sides of the boundary and the slice owns
-# 40% of the period, so the outside takes the other 60%.
+# Port budgets
+# Every port is registered on both sides of the boundary, and each budget
+# counts from the mean clock arrival at the slice's registers. In func mode an
+# interface takes the input or output delay (ps) derived in the QLDPC
+# syndrome decoder specification, section Slice port budgets. The test modes,
+# rst and slice_id keep 60% of the period. Hold has no outside delay.
+set port_budgets {
+  lmin  input   260     {lmin_ready}
+  lmin  output  515     {lmin_valid lmin_data[*] lmin_tag[*]}
+  gmin  input   444.42  {gmin_valid gmin_data[*] gmin_tag[*]}
+  ld    input   444.42  {ld_valid ld_addr[*] ld_data[*]}
+  ctl   input   395     {ctl_start ctl_stop}
+  sts   output  444.42  {sts_iter_done sts_flip sts_stop_ack}
+  hd    input   360     {hd_req hd_col[*]}
+  hd    output  440     {hd_valid hd_data[*]}
+  scan  input   444.42  {scan_in[*]}
+  scan  output  444.42  {scan_out[*]}
+}
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
-set budget [expr {0.6 * $period}]
-set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set default_budget [expr {0.6 * $period}]
+foreach {interface direction budget names} $port_budgets {
+  if {$mode ne "func"} {
+    set budget $default_budget
+  }
+  set ports [get_ports $names]
+  set_${direction}_delay {*}$outside -max $budget $ports
+  set_${direction}_delay {*}$outside -min 0 $ports
+}
+set other_inputs [get_ports {rst slice_id[*] scan_en test_mode}]
+set_input_delay {*}$outside -max $default_budget $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
 
 # Scan enable in layout
 # Only the flow times scan_en, which switches between test clock edges, so

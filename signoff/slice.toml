@@ -56,8 +56,26 @@ sdc = ["constraints/slice.sdc"]
 name = "capture"
 sdc = ["constraints/slice.sdc"]
 
-# Port budgets: every slice port is registered inside the slice, and the
-# plan gives the slice at most 40% of the period on a port path
+# Port budgets by interface in func mode, as the specification derives them
+# (Slice port budgets). For each key the first entry that matches binds, so
+# the interfaces come first and every other port and mode falls to "*".
+[[timing.port]]
+name = "lmin_*"
+modes = ["func"]
+input_ns = [0.0, 0.26]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.395]
+
+[[timing.port]]
+name = "hd_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.44]
+
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 60.0]
