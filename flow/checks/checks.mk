@@ -162,13 +162,15 @@ total-ir-fault:
 # Flat timing
 
 # The decoder is timed with its six slices as hierarchical instances, one
-# session a corner, into FLAT_DIR. FLAT_SCOPE=slice times the routed slice
-# alone from its clock port, into FLAT_DIR/slice.
+# session a mode and corner, into FLAT_DIR. FLAT_SCOPE=slice times the routed
+# slice alone from its clock port, into FLAT_DIR/slice.
 FLAT_SCOPE ?= decoder
+FLAT_MODES ?= func shift capture
 FLAT_CORNERS ?= slow fast
 FLAT_THREADS ?= $(CHECK_THREADS)
 FLAT_INSERTION_LIMIT ?= 640
 FLAT_SKEW_LIMIT ?= 120
+FLAT_INTERFACES ?= lmin gmin ld ctl sts hd scan
 FLAT_DIR ?= $(BUILD_DIR)/decoder/checks/flat
 FLAT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 FLAT_SLICE_RESULTS ?= $(BUILD_DIR)/slice/layout/work/results/asap7/slice/base
@@ -187,51 +189,63 @@ FLAT_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5
 
 ifeq ($(FLAT_SCOPE),slice)
 FLAT_WORK = $(FLAT_DIR)/slice
+FLAT_STREAM_CLOCKS =
+FLAT_BUDGETS =
 FLAT_DESIGN = FLAT_TOP=qldpc_slice FLAT_TOP_NETLIST=$(FLAT_SLICE_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_SLICE_SDC) \
   FLAT_BLOCK= FLAT_BLOCK_NETLIST= FLAT_BLOCK_SPEF= FLAT_BLOCK_INSTANCES= \
-  FLAT_SOURCE_CELL= FLAT_SOURCE_PORT=clk
+  FLAT_SOURCE_CELL= FLAT_SOURCE_PORT=clk FLAT_TEST_SOURCE_PORT=clk
 else ifeq ($(FLAT_SCOPE),decoder)
 FLAT_WORK = $(FLAT_DIR)
+FLAT_STREAM_CLOCKS = synd_clk corr_clk
+FLAT_BUDGETS = --slice-sdc $(FLAT_SLICE_SDC)
 FLAT_DESIGN = FLAT_TOP=qldpc_decoder FLAT_TOP_NETLIST=$(FLAT_DECODER_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_DECODER_SPEF) FLAT_SDC=$(FLAT_DECODER_SDC) \
   FLAT_BLOCK=qldpc_slice FLAT_BLOCK_NETLIST=$(FLAT_SLICE_NETLIST) \
   FLAT_BLOCK_SPEF=$(FLAT_SLICE_SPEF) FLAT_BLOCK_INSTANCES="$(FLAT_SLICES)" \
-  FLAT_SOURCE_CELL=core_pll FLAT_SOURCE_PORT=
+  FLAT_SOURCE_CELL=core_pll FLAT_SOURCE_PORT= FLAT_TEST_SOURCE_PORT=test_clk
 else
 $(error FLAT_SCOPE is decoder or slice, not $(FLAT_SCOPE))
 endif
 
 .PHONY: flat-timing flat-timing-fault
 
-# Both sessions run, each with its log in its corner folder, and the judge
-# then reads what they left. A session that stopped leaves no figures, which
-# fails the check.
+# Every session runs, each with its log in its mode and corner folder, and
+# the judge then reads what they left. A session that stopped leaves no
+# figures, which fails the check. In the decoder the judge reads the slice's
+# budgets from its SDC and holds each interface's figure to them.
 flat-timing:
 	test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (tools/tools.mk)"; exit 1; }
-	rm -rf $(addprefix $(FLAT_WORK)/,$(FLAT_CORNERS) summary.txt)
+	rm -rf $(addprefix $(FLAT_WORK)/,$(FLAT_MODES) summary.txt)
 	status=0; \
-	for corner in $(FLAT_CORNERS); do \
-	  mkdir -p $(FLAT_WORK)/$$corner; \
-	  echo "flat timing: $$corner session, log in $(FLAT_WORK)/$$corner/session.log"; \
-	  if ! (cd $(FLAT_WORK)/$$corner && FLAT_CORNER=$$corner PLATFORM_DIR=$(FLAT_PLATFORM) \
-	    FLAT_THREADS=$(FLAT_THREADS) FLAT_MEMORY_LIBS="$(FLAT_MEMORY_LIBS)" \
-	    FLAT_PLL_LIBS="slow $(FLAT_PLL_SLOW_LIB) fast $(FLAT_PLL_FAST_LIB)" $(FLAT_DESIGN) \
-	    $(PNR_EXE) -exit $(CHECKS_DIR)/flat_timing.tcl > session.log 2>&1); then \
-	    tail -n 3 $(FLAT_WORK)/$$corner/session.log; \
-	    status=1; \
-	  fi; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    mkdir -p $(FLAT_WORK)/$$mode/$$corner; \
+	    echo "flat timing: $$mode $$corner session, log in $(FLAT_WORK)/$$mode/$$corner/session.log"; \
+	    if ! (cd $(FLAT_WORK)/$$mode/$$corner && FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      PLATFORM_DIR=$(FLAT_PLATFORM) FLAT_THREADS=$(FLAT_THREADS) FLAT_MEMORY_LIBS="$(FLAT_MEMORY_LIBS)" \
+	      FLAT_PLL_LIBS="slow $(FLAT_PLL_SLOW_LIB) fast $(FLAT_PLL_FAST_LIB)" $(FLAT_DESIGN) \
+	      FLAT_STREAM_CLOCKS="$(FLAT_STREAM_CLOCKS)" FLAT_INTERFACES="$(FLAT_INTERFACES)" \
+	      $(PNR_EXE) -exit $(CHECKS_DIR)/flat_timing.tcl > session.log 2>&1); then \
+	      tail -n 3 $(FLAT_WORK)/$$mode/$$corner/session.log; \
+	      status=1; \
+	    fi; \
+	  done; \
 	done; \
-	$(PYTHON) $(CHECKS_DIR)/flat_timing.py $(FLAT_WORK) --corners $(FLAT_CORNERS) \
-	  --insertion-limit $(FLAT_INSERTION_LIMIT) --skew-limit $(FLAT_SKEW_LIMIT) && test $$status = 0
+	$(PYTHON) $(CHECKS_DIR)/flat_timing.py $(FLAT_WORK) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --insertion-limit $(FLAT_INSERTION_LIMIT) --skew-limit $(FLAT_SKEW_LIMIT) \
+	  --stream-clocks $(FLAT_STREAM_CLOCKS) --interfaces $(FLAT_INTERFACES) $(FLAT_BUDGETS) \
+	  && test $$status = 0
 
-# The check must fail on a bad input, at the slow corner: a copy of the
-# slice SPEF without its first net (FLAT_FAULT=spef), or a skew limit of
-# 5 ps (FLAT_FAULT=limit). The target passes only if the check fails, and on
-# the figure that the fault touches.
+# The check must fail on a bad input, in func mode at the slow corner: a
+# copy of the slice SPEF without its first net (FLAT_FAULT=spef), a skew
+# limit of 5 ps (FLAT_FAULT=limit), or a copy of the top's SDC that gives the
+# syndrome stream 700 ps instead of 370 (FLAT_FAULT=stream). The target
+# passes only if the check fails, and on the figure that the fault touches.
 FLAT_FAULT ?= spef
 FLAT_FAULT_DIR = $(FLAT_DIR)/fault_$(FLAT_FAULT)
 FLAT_FAULT_SPEF = $(FLAT_FAULT_DIR)/slice_cut.spef
+FLAT_FAULT_SDC = $(FLAT_FAULT_DIR)/decoder_stream.sdc
 FLAT_FAULT_WORK = $(if $(filter slice,$(FLAT_SCOPE)),$(FLAT_FAULT_DIR)/slice,$(FLAT_FAULT_DIR))
 
 ifeq ($(FLAT_FAULT),spef)
@@ -240,8 +254,11 @@ FLAT_FAULT_FIGURE = unannotated drivers
 else ifeq ($(FLAT_FAULT),limit)
 FLAT_FAULT_SETTINGS = FLAT_SKEW_LIMIT=5
 FLAT_FAULT_FIGURE = clock skew
+else ifeq ($(FLAT_FAULT),stream)
+FLAT_FAULT_SETTINGS = FLAT_DECODER_SDC=$(FLAT_FAULT_SDC)
+FLAT_FAULT_FIGURE = synd_clk .* setup
 else
-$(error FLAT_FAULT is spef or limit, not $(FLAT_FAULT))
+$(error FLAT_FAULT is spef, limit or stream, not $(FLAT_FAULT))
 endif
 
 flat-timing-fault:
@@ -251,11 +268,16 @@ ifeq ($(FLAT_FAULT),spef)
 	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
 	  $(FLAT_SLICE_SPEF) > $(FLAT_FAULT_SPEF)
 endif
-	if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk flat-timing FLAT_CORNERS=slow \
+ifeq ($(FLAT_FAULT),stream)
+	test "$(FLAT_SCOPE)" = decoder || { echo "the stream fault needs FLAT_SCOPE=decoder"; exit 1; }
+	sed 's/^\( *set synd_budget\) 370$$/\1 700/' $(FLAT_DECODER_SDC) > $(FLAT_FAULT_SDC)
+	grep -q '^ *set synd_budget 700$$' $(FLAT_FAULT_SDC) || { echo "no syndrome budget of 370 ps in $(FLAT_DECODER_SDC)"; exit 1; }
+endif
+	if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_DIR=$(FLAT_FAULT_DIR) $(FLAT_FAULT_SETTINGS); then \
 	  echo "flat timing passed a bad input ($(FLAT_FAULT))"; exit 1; \
 	fi
-	grep -q '^$(FLAT_FAULT_FIGURE),.*FAIL$$' $(FLAT_FAULT_WORK)/summary.txt
+	grep -q '^$(FLAT_FAULT_FIGURE), .*FAIL$$' $(FLAT_FAULT_WORK)/summary.txt
 	echo "flat timing failed on the bad input ($(FLAT_FAULT)), as it must"
 
 # Own checks on the finished levels
@@ -281,3 +303,37 @@ partition-utilization:
 	$(PYTHON) $(CHECKS_ROOT)/flow/check_floorplan.py slice $(CHECK_SLICE_DEF) \
 	  --settings $(BUILD_DIR)/slice/floorplan/settings.json --config $(CHECKS_ROOT)/flow/slice/config.mk \
 	  --platform $(FLOW_HOME)/platforms/asap7 $(if $(filter final,$(CHECK_STAGE)),--finished)
+
+# PLL placement, keep-out and supplies
+# The check reads the finished DEF and the merged GDS, whatever CHECK_STAGE
+# says. The fault target copies both with a cell moved into the ring, a
+# signal wire, a VDD stripe and a GDS box over the PLL, and the VSSA bump
+# moved off the PLL's pin. It passes only if the check misses each of them.
+# Both read the GDS through the klayout module, which PYTHON_EXE has.
+PLL_DEF ?= $(BUILD_DIR)/decoder/layout/final.def
+PLL_GDS ?= $(BUILD_DIR)/decoder/layout/final.gds
+PLL_LEFS ?= $(CHECKS_ROOT)/views/core_pll.lef $(BUILD_DIR)/slice/views/qldpc_slice.lef
+PLL_FAULT_DIR ?= $(BUILD_DIR)/decoder/checks/pll
+PLL_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+PLL_CHECK = $(PLL_PYTHON) $(CHECKS_DIR)/pll_keepout.py --platform $(FLOW_HOME)/platforms/asap7 \
+  $(addprefix --lef ,$(PLL_LEFS))
+
+.PHONY: pll-keepout pll-keepout-fault
+
+pll-keepout:
+	$(PLL_CHECK) $(PLL_DEF) --gds $(PLL_GDS)
+
+pll-keepout-fault:
+	mkdir -p $(PLL_FAULT_DIR)
+	$(PLL_PYTHON) $(CHECKS_DIR)/pll_fault_def.py $(PLL_DEF) $(PLL_FAULT_DIR)/damaged.def \
+	  --fault cell --fault wire --fault strap --fault bump --gds $(PLL_GDS) $(PLL_FAULT_DIR)/damaged.gds
+	status=0; $(PLL_CHECK) $(PLL_FAULT_DIR)/damaged.def --gds $(PLL_FAULT_DIR)/damaged.gds \
+	  > $(PLL_FAULT_DIR)/fault.txt || status=$$?; cat $(PLL_FAULT_DIR)/fault.txt; \
+	test $$status -eq 1 || { echo "PLL check exited $$status on the damaged layout, not 1"; exit 1; }
+	for item in 'no cell within' 'no signal wire' 'no VDD or VSS' 'VSSA fed' 'GDS: only'; do \
+	  grep -q "^MISS  $$item" $(PLL_FAULT_DIR)/fault.txt || { echo "PLL check did not miss: $$item"; exit 1; }; \
+	done
+	rm -f $(PLL_FAULT_DIR)/damaged.def $(PLL_FAULT_DIR)/damaged.gds
+	echo "PLL check failed on the damaged layout, as it must"
+
+FINAL_CHECKS += pll-keepout

@@ -1,5 +1,6 @@
-# Flat timing of the decoder and its slices at one corner
+# Flat timing of the decoder and its slices in one mode at one corner
 
+set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set platform $::env(PLATFORM_DIR)
 set top $::env(FLAT_TOP)
@@ -130,20 +131,35 @@ foreach entry $passed {
 close $report
 
 # Constraints
-# func mode, with the PLL's source latency of this corner. The SDC measures
-# its port budgets from the mean register arrival, which needs the tree
-# flag and the parasitics read before it.
-set ::env(SIGNOFF_MODE) func
+# The PLL's source latency follows the corner. The SDC measures its port
+# budgets from the mean register arrival, which needs the tree flag and the
+# parasitics read before it.
+set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
 read_sdc [need $::env(FLAT_SDC)]
 set_propagated_clock [all_clocks]
 
-# Slack
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-if {abs($setup) > 1e6 || abs($hold) > 1e6} {
-  error "flat_timing: no constrained paths (setup $setup, hold $hold)"
+# Worst paths
+proc worst {side args} {
+  set found {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    if {$found eq "" || [get_property $end slack] < [get_property $found slack]} {
+      set found $end
+    }
+  }
+  return $found
+}
+
+proc describe {end} {
+  format "%.2f %s %s" [get_property $end slack] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+}
+
+set setup_end [worst max]
+set hold_end [worst min]
+if {$setup_end eq "" || $hold_end eq ""} {
+  error "flat_timing: no constrained paths in $mode"
 }
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
   -digits 1 > setup.rpt
@@ -151,9 +167,12 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew 
   -digits 1 > hold.rpt
 
 # Clock source
-# In the decoder the core clock starts at the PLL's clock output, found from
-# the cell and its Liberty. A block timed alone names its clock port.
-if {$::env(FLAT_SOURCE_PORT) ne ""} {
+# In func mode the decoder's core clock starts at the PLL's clock output,
+# found from the cell and its Liberty. The test modes and a block timed alone
+# name a clock port.
+if {$mode ne "func"} {
+  set source [get_ports $::env(FLAT_TEST_SOURCE_PORT)]
+} elseif {$::env(FLAT_SOURCE_PORT) ne ""} {
   set source [get_ports $::env(FLAT_SOURCE_PORT)]
 } else {
   set plls [get_cells -quiet -filter "ref_name == $::env(FLAT_SOURCE_CELL)" *]
@@ -221,6 +240,7 @@ foreach pin [all_registers -clock $clock -clock_pins] {
     }
   }
   dict lappend arrivals $level [list $time $name]
+  dict lappend early_arrivals $level [expr {[get_property $pin arrival_min_rise] - $start}]
 }
 
 proc spread {entries} {
@@ -254,16 +274,140 @@ foreach {kind entries} [list memories $memories "clock gates" $gates] {
 }
 close $report
 
+# Forwarded clocks
+# In func mode each stream is timed against its forwarded clock, inputs
+# launched by it and outputs captured by it.
+set streams {}
+if {$mode eq "func"} {
+  foreach stream_clock $::env(FLAT_STREAM_CLOCKS) {
+    if {[get_clocks -quiet $stream_clock] eq ""} {
+      error "flat_timing: no clock $stream_clock in $mode"
+    }
+    foreach {direction way} {input -from output -to} {
+      foreach {check side} {setup max hold min} {
+        set end [worst $side $way [get_clocks $stream_clock]]
+        if {$end eq ""} {
+          error "flat_timing: no $direction path on $stream_clock"
+        }
+        lappend streams "$stream_clock $direction $check [describe $end]"
+        report_checks -path_delay $side $way [get_clocks $stream_clock] -fields {slew cap fanout} \
+          -digits 1 >> streams.rpt
+      }
+    }
+  }
+}
+
+# Slice boundary
+# In func mode only, since the test modes keep one budget at every port. The
+# pins of each interface are the slices' hierarchical pins in the decoder and
+# the ports of a slice alone. Besides the worst slack through them, each pin
+# gives the delay that the outside takes, in the terms of the slice's input
+# and output delays. An input delay counts from the late clock at the slice's
+# mean register to the first cell inside. An output delay is what the
+# required time at the last cell inside leaves of the period after the early
+# clock there, less the uncertainty. The boundary net is so counted outside.
+proc slice_of {name slices} {
+  foreach slice $slices {
+    if {[string match $slice/* $name]} {
+      return $slice
+    }
+  }
+  return ""
+}
+
+proc edge_times {pin side} {
+  set times {}
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_${side}_$edge]
+    set slack [get_property $pin slack_${side}_$edge]
+    if {[string is double -strict $arrival] && [string is double -strict $slack] \
+      && abs($arrival) < 1e6 && abs($slack) < 1e6} {
+      lappend times [list $arrival $slack]
+    }
+  }
+  return $times
+}
+
+set period [get_property $clock period]
+foreach level $levels {
+  set late [lmap entry [dict get $arrivals $level] {lindex $entry 0}]
+  set early [dict get $early_arrivals $level]
+  dict set late_means $level [expr {$start + [tcl::mathop::+ {*}$late] / [llength $late]}]
+  dict set early_means $level [expr {$start + [tcl::mathop::+ {*}$early] / [llength $early]}]
+}
+set boundaries {}
+set interfaces [expr {$mode eq "func" ? $::env(FLAT_INTERFACES) : {}}]
+foreach interface $interfaces {
+  foreach direction {input output} {
+    if {$slices ne ""} {
+      set pins [get_pins -quiet -filter "direction == $direction" \
+        [lmap slice $slices {format %s/%s_* $slice $interface}]]
+    } else {
+      set pins [get_ports -quiet -filter "direction == $direction" ${interface}_*]
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set setup_through [worst max -through $pins]
+    set hold_through [worst min -through $pins]
+    if {$setup_through eq "" || $hold_through eq ""} {
+      error "flat_timing: no path through the $direction pins of $interface in $mode"
+    }
+    report_checks -path_delay max -through $pins -fields {slew cap fanout} -digits 1 >> boundary.rpt
+    report_checks -path_delay min -through $pins -fields {slew cap fanout} -digits 1 >> boundary.rpt
+    set uncertainty [expr {([$setup_through target_clk_arrival] + [$setup_through crpr] \
+      - [$setup_through margin] - [$setup_through data_required_time]) * [sta::time_sta_ui 1]}]
+
+    set outside ""
+    set widest ""
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {$slices eq ""} {
+        set level $top
+        set cells [list $pin]
+      } else {
+        set level [slice_of $name $slices]
+        set cells [get_pins -quiet -filter "direction == $direction" -of_objects [get_nets -quiet $name]]
+      }
+      foreach cell $cells {
+        foreach times [edge_times $cell max] {
+          lassign $times arrival slack
+          if {$direction eq "input"} {
+            set taken [expr {$arrival - [dict get $late_means $level]}]
+          } else {
+            set taken [expr {$period - $uncertainty - ($arrival + $slack - [dict get $early_means $level])}]
+          }
+          if {$outside eq "" || $taken > $outside} {
+            set outside $taken
+            set widest $name
+          }
+        }
+      }
+    }
+    if {$outside eq ""} {
+      error "flat_timing: no arrival at the $direction pins of $interface in $mode"
+    }
+    lappend boundaries [format "%s %s %.2f %.2f %.2f %s %s %s" $interface $direction \
+      [get_property $setup_through slack] [get_property $hold_through slack] $outside $widest \
+      {*}[lrange [describe $setup_through] 1 2]]
+  }
+}
+
 # Figures
+set setup [get_property $setup_end slack]
+set hold [get_property $hold_end slack]
 set insertion [lindex $latest 0]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 set figures [open figures.txt w]
+puts $figures "mode $mode"
 puts $figures "corner $corner"
 puts $figures "top $top"
 puts $figures "clock $clock_name"
 puts $figures "source $source_name"
 puts $figures [format "setup_slack %.2f" $setup]
 puts $figures [format "hold_slack %.2f" $hold]
+puts $figures "setup_path [describe $setup_end]"
+puts $figures "hold_path [describe $hold_end]"
 puts $figures [format "insertion %.2f" $insertion]
 puts $figures [format "skew %.2f" $skew]
 puts $figures "registers $registers"
@@ -271,6 +415,12 @@ puts $figures "memories [llength $memories]"
 puts $figures "clock_gates [llength $gates]"
 puts $figures "unannotated [llength $missing]"
 puts $figures "unannotated_passed [llength $passed]"
+foreach line $streams {
+  puts $figures "stream $line"
+}
+foreach line $boundaries {
+  puts $figures "boundary $line"
+}
 close $figures
-puts [format "flat timing %s: setup %.1f, hold %.1f, insertion %.1f, skew %.1f ps, %d registers, %d unannotated" \
-  $corner $setup $hold $insertion $skew $registers [llength $missing]]
+puts [format "flat timing %s %s: setup %.1f, hold %.1f, insertion %.1f, skew %.1f ps, %d registers, %d unannotated" \
+  $mode $corner $setup $hold $insertion $skew $registers [llength $missing]]
