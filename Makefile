@@ -52,7 +52,7 @@ DECODER_STAMP := $(DECODER_SYNTH)/inputs.$(DECODER_KEY)
 
 .PHONY: synth synth-slice synth-decoder \
   early early-slice early-decoder bench place-slice route-slice final-slice place-decoder \
-  route-decoder final-decoder equiv-final signoff signoff-slice signoff-decoder own-checks \
+  route-decoder final-decoder equiv-final signoff signoff-slice signoff-decoder own-checks views slice-power \
   ci test-model check-floorplan clean FORCE
 
 # Synthesis
@@ -131,15 +131,16 @@ route-decoder final-decoder: synth-decoder
 # Continuous integration
 # Every step runs even if an earlier one fails, so that a run shows how far
 # each level gets, and any failure fails the whole.
-# The top is laid out on the finished slice's views, and the equivalence
-# proof takes the finished netlist of each level.
+# The top is laid out on the finished slice's views, so the placed slice's
+# views are left out, and the equivalence proof takes the finished netlist
+# of each level.
 CI_STEPS := test-model bench synth place-slice final-slice place-decoder early route-decoder \
   final-decoder check-floorplan equiv-final xcheck
 
 ci:
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) $$step SLICE_PLACED_VIEWS=0; then passed=$$((passed + 1)); \
 	  else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -163,9 +164,10 @@ equiv-final:
 
 # Sign-off
 # Every level is rebuilt to GDS and judged whole, the slice first, then the
-# project's own checks run on the finished layouts. Every step runs, and any
-# failure fails the target.
-SIGNOFF_STEPS := final-slice signoff-slice final-decoder signoff-decoder equiv-final xcheck own-checks
+# project's own checks run on the finished layouts, and their views are
+# written. Every step runs, and any failure fails the target.
+SIGNOFF_STEPS := final-slice signoff-slice slice-power final-decoder signoff-decoder equiv-final xcheck \
+  own-checks views
 
 signoff:
 	passed=0; failed=0; \
@@ -176,11 +178,25 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a closing run.
+SIGNOFF_FLAGS ?=
+
 signoff-slice signoff-decoder: signoff-%:
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 own-checks:
 	$(MAKE) -f flow/checks/checks.mk final-checks
+
+# The top's drop analysis counts each slice at its cells' power from the
+# slice's sign-off run plus the specification's SRAM power.
+slice-power:
+	python3 flow/checks/slice_power.py $(BUILD)/signoff/slice/power/instances.tsv \
+	  --out signoff/decoder.power.toml
+
+# Views of both finished levels in build/views: GDS, abstract, timing models
+# and parasitics at each corner, netlist, and the constraints of each mode
+views:
+	$(MAKE) -C flow views
 
 clean:
 	rm -rf $(SLICE_SYNTH) $(DECODER_SYNTH) $(BUILD)/synth
