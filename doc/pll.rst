@@ -53,8 +53,8 @@ pin                 x of centre (um)  note
 ==================  ================  =======================================
 
 The pins only land on tracks when the block is placed in R0 with its x origin
-on a multiple of 0.048 um. The floorplan should therefore use x = 50.016 um
-rather than 50 um.
+on a multiple of 0.048 um, so the floorplan places it at x = 50.016 um rather
+than 50 um.
 
 ``VDDA`` and ``VSSA`` are 2 um stripes on M8 (horizontal) and M9 (vertical)
 that run across the whole block, so the top can reach them from any side.
@@ -72,6 +72,9 @@ M1 to M7 are obstructed over the whole block, so no signal route or core
 strap crosses it. M8 and M9 are obstructed everywhere except the supply
 stripes and a 1 um gap around each of them, which is the spacing that a
 stripe of this width needs.
+
+The abstract has no halo. The keep-out ring belongs to the floorplan
+(Placement and keep-out, below).
 
 
 Timing view
@@ -106,6 +109,92 @@ slow        120
 typical     80
 fast        60
 ==========  ======================
+
+Sign-off and the flat timing check pick the figure by the role of the
+corner. The layout flow runs without a role and takes the slow figure.
+
+The view has no setup or hold check on the divider inputs, so the paths
+into them end untimed and need no exception. ``locked`` has no arc either.
+The SDC bounds the path from ``u_pll/locked`` to its synchronizers by one
+core period and leaves out its hold check, and sign-off lists the pin among
+the synchronized crossings.
+
+The views carry no power. The PLL's 3 mW reach the analyses as a fixed
+macro power, in the top's sign-off limits and in the project's own drop
+check.
+
+
+Placement and keep-out
+----------------------
+
+``u_pll`` is placed in R0 with its top on the core's north edge, 1.08 um
+(the die margin) below the die edge:
+
+==========================  ==========================================
+item                        position (um, die coordinates)
+==========================  ==========================================
+PLL                         x 50.016 to 90.016, y 878.540 to 918.540
+keep-out ring (10 um)       x 40.016 to 100.016, y 868.540 to the die
+                            edge
+==========================  ==========================================
+
+The floorplan puts a hard placement blockage over the ring and cuts the
+rows back from it, so that no tap or end cap lands inside. Wires may cross
+the ring to reach the pins on the PLL's south edge. Over the PLL itself the
+floorplan adds its own obstruction on M1 to M7 to the abstract's, and the
+top routes nothing above M7. The core grid is built while a further
+obstruction covers the PLL on M8 and M9, so it stops short of the PLL's
+edge. Inside the ring the M5 to M9 straps still run.
+
+
+Supplies
+--------
+
+``VDDA`` and ``VSSA`` connect to the PLL alone. Each is fed from one bump
+point on the top, a pin drawn on the PLL's first M9 stripe of that net, and
+the chip's analog bumps land over them:
+
+=========  =====  ==================  ==================  ==============
+net        layer  x (um)              y (um)              PLL stripe (x)
+=========  =====  ==================  ==================  ==============
+``VDDA``   M9     55.016 to 57.016    878.540 to 918.540  5 to 7
+``VSSA``   M9     65.016 to 67.016    878.540 to 918.540  15 to 17
+=========  =====  ==================  ==================  ==============
+
+The PLL draws 3 mW, about 4.8 mA at 0.63 V. The top adds no metal between
+bump and pin, so it takes none of the 2% drop allowed on ``VDDA`` and
+``VSSA``.
+
+
+Checks
+------
+
+The floorplan check holds the placed DEF to the PLL's position and the
+placement blockage. The PLL check (``make pll-keepout``, one of the own
+checks on the finished levels) reads the finished DEF and the merged GDS.
+It fails when a cell stands in the ring,
+when a shape of any net but ``VDDA`` and ``VSSA`` lies over the PLL (the
+signal wires that end on the PLL's own pins aside), when a ``VDDA`` or
+``VSSA`` bump does not reach the PLL's pin on M8 or M9, or when the PLL is
+not at x = 50 um against the north edge. ``pll-keepout-fault`` runs it on a
+damaged copy and passes only if it fails. On run decoder-35 it read:
+
+====================================  =============================================
+item                                  decoder-35
+====================================  =============================================
+PLL                                   x = 50.016 um, top 1.080 um below the die edge
+nearest cell                          10.002 um (an end cap west of the ring)
+nearest block                         20.126 um (``u_slice0``)
+signal shapes over the PLL            none, and 15 pin-access shapes end at most
+                                      0.028 um inside the PLL's edge
+``VDD`` and ``VSS`` over the PLL      none, the nearest is an M7 strap 0.280 um east
+shapes over the PLL in the GDS        the 15 pin-access shapes on M5 and the two
+                                      bump pins on M9
+bump points                           ``VDDA`` and ``VSSA`` on M9, one each
+====================================  =============================================
+
+The PLL comes as an abstract only, so the GDS holds ``core_pll`` as an
+empty cell and the PLL's layout is merged at chip level.
 
 
 Simulation model
