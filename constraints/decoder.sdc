@@ -98,6 +98,8 @@ if {$mode eq "func"} {
 }
 create_generated_clock -name synd_clk -source $core_source -master_clock $core -divide_by 1 [get_ports synd_clk]
 create_generated_clock -name corr_clk -source $core_source -master_clock $core -divide_by 1 [get_ports corr_clk]
+set_clock_uncertainty -setup 22 [get_clocks {synd_clk corr_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {synd_clk corr_clk}]
 
 # Syndrome and correction streams
 # The syndrome source and the correction sink run on the forwarded clocks,

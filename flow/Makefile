@@ -289,15 +289,19 @@ $(DECODER_GRT_DONE): $(DECODER_CTS_DONE) $(if $(wildcard $(DECODER_RESULTS)/5_1_
 
 # The timing ECO works on the routed database before the fill, and the
 # database as routed is kept beside it. Its passes repair the func mode, then
-# the hold of the shift mode, whose stream inputs count from another mean
-# clock arrival, then the func mode again.
-# Hold keeps the tree step's 10 ps of margin. Setup keeps 40 ps: sign-off
+# the hold of the shift mode, then the func mode again.
+# Hold keeps the tree step's 10 ps of margin in func mode. The shift pass
+# repairs only real misses: with any margin the repair also pads every
+# endpoint that meets hold narrowly, and on decoder-40 it put 2,361 hold
+# buffers on the centre merge's func paths, which then missed setup by
+# 65.4 ps. Setup keeps 40 ps: sign-off
 # read decoder-32's worst path 4 ps slower than the repair's extraction, and
 # flat timing measures the port budgets from the mean clock arrival over the
 # slices' registers too, which lies about 35 ps earlier than the top's own
 # (synd_ready at -24.7 ps flat and +11.6 ps at the top, decoder-33).
 ECO_SETUP_MARGIN ?= 40
 ECO_HOLD_MARGIN ?= 10
+ECO_SHIFT_HOLD_MARGIN ?= -0.1
 DECODER_ECO = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_DIR=$(FLOW_DIR) ECO_SDC=$(DECODER_SDC) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -307,7 +311,7 @@ DECODER_ECO = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DI
 
 DECODER_ROUTE_INPUTS = $(ROUTE_ECO_TCL_decoder)
 DECODER_FINAL_INPUTS = $(SLICE_GDS)
-DECODER_ROUTE_KEY := $(call layout_key,$(DECODER_ROUTE_INPUTS),route $(DECODER_GRT_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+DECODER_ROUTE_KEY := $(call layout_key,$(DECODER_ROUTE_INPUTS),route $(DECODER_GRT_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN))
 DECODER_FINAL_KEY := $(call layout_key,$(DECODER_FINAL_INPUTS),final $(DECODER_ROUTE_KEY))
 DECODER_ROUTED = $(DECODER_KEYS)/route.$(DECODER_ROUTE_KEY)
 DECODER_FINISHED = $(DECODER_KEYS)/final.$(DECODER_FINAL_KEY)
@@ -317,7 +321,7 @@ $(DECODER_ROUTED): $(DECODER_GRT_DONE) $(if $(wildcard $(DECODER_RESULTS)/5_rout
 	$(DECODER_LATE_FLOW) do-5_2_route
 	cp $(DECODER_RESULTS)/5_2_route.odb $(DECODER_RESULTS)/5_2_route_before_eco.odb
 	$(DECODER_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_func.log
-	$(DECODER_ECO) ECO_MODE=shift $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_shift.log
+	$(DECODER_ECO) ECO_MODE=shift ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_shift.log
 	$(DECODER_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_func2.log
 	$(DECODER_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(DECODER_REPORT) STAGE=route $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee route_report.log

@@ -131,7 +131,9 @@ read_sdc $::env(TREE_SDC_FILE)
 # therefore clocked later by a short chain of buffers on their clock pins,
 # so that they see the edge about when the syndrome source and the
 # correction sink do. At routing their inputs had about 90 ps of hold and
-# -35 to +20 ps of setup (decoder-37), and two buffers move about 55 ps.
+# -35 to +20 ps of setup (decoder-37). Two BUFx2 moved them about 80 ps and
+# left 75 ps of slew at their clock pins at the typical corner (decoder-39),
+# so the chain is of BUFx4.
 set stream_registers [dict create]
 set pending {}
 foreach port [get_ports -quiet -filter "direction == input" {synd_* corr_*}] {
