@@ -72,6 +72,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=bound",
       "+test=basic",
       "+test=cases",
       "+test=unbalanced",

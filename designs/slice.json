@@ -55,6 +55,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +ref_period_ns=10",
+      "+test=bound +ref_period_ns=10",
       "+test=basic +ref_period_ns=10",
       "+test=cases +ref_period_ns=10",
       "+test=unbalanced +ref_period_ns=10",

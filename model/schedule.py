@@ -16,6 +16,10 @@ SLICE_EDGES = 256
 SLICE_COLUMNS = 64
 UNMAPPED_SLICE = 7
 
+# Windows that the 450-cycle iteration bound covers
+BOUND_LAYER_EDGES = 11
+BOUND_CLEAR_LAYERS = 2
+
 
 @dataclass
 class Entry:
@@ -245,8 +249,12 @@ def build_slice_schedule(slice_edges):
     return entries
 
 
-def build(blocks, columns, order=None, column_map=None, exclude=()):
-    """Full schedule for a graph; order and column_map may be given to force a case."""
+def build(blocks, columns, order=None, column_map=None, exclude=(), bounded=False):
+    """Full schedule for a graph; order and column_map may be given to force a case.
+
+    With bounded set, a schedule that the iteration bound does not cover is
+    refused.
+    """
     if column_map is None:
         column_map = build_column_map(blocks, columns, exclude)
     if order is None:
@@ -275,7 +283,54 @@ def build(blocks, columns, order=None, column_map=None, exclude=()):
         if len(entries) > SLICE_EDGES or width[slice_index] > SLICE_COLUMNS:
             raise ValueError(f"slice {slice_index}: {len(entries)} edges, "
                              f"{width[slice_index]} columns")
+    if bounded:
+        reasons = bound_violations(schedule)
+        if reasons:
+            raise ValueError("outside the iteration bound: " + "; ".join(reasons[:4]))
     return schedule
+
+
+def slice_layers(entries):
+    """Columns of each position at which a slice has edges, in processing order."""
+    by_position = {}
+    for entry in entries:
+        by_position.setdefault(entry.position, set()).add(entry.column)
+    return [by_position[position] for position in sorted(by_position)]
+
+
+def recurrences(schedule, distance):
+    """Columns read again in the slice's processed layer that many layers later, the wrap included."""
+    count = 0
+    for entries in schedule.slices:
+        layers = slice_layers(entries)
+        for index, columns in enumerate(layers):
+            count += len(columns & layers[(index + distance) % len(layers)])
+    return count
+
+
+def bound_violations(schedule):
+    """Why the iteration bound does not cover a schedule; empty when it does.
+
+    The bound holds for at most 11 edges a layer in each slice and for no
+    column that a slice reads again within its next two processed layers.
+    The wrap from the last position to the first counts, and a slice with
+    one or two processed layers reads every column again within two.
+    """
+    reasons = []
+    for position, counts in enumerate(schedule.counts()):
+        for slice_index, count in enumerate(counts):
+            if count > BOUND_LAYER_EDGES:
+                reasons.append(f"{count} edges at position {position} in slice {slice_index}")
+    for slice_index, entries in enumerate(schedule.slices):
+        layers = slice_layers(entries)
+        positions = sorted({entry.position for entry in entries})
+        for index, columns in enumerate(layers):
+            for distance in range(1, BOUND_CLEAR_LAYERS + 1):
+                later = (index + distance) % len(layers)
+                for column in sorted(columns & layers[later]):
+                    reasons.append(f"slice {slice_index} reads local column {column} at positions "
+                                   f"{positions[index]} and {positions[later]}")
+    return reasons
 
 
 def prior_words(values):
@@ -311,22 +366,15 @@ def report(schedule):
                  if n == largest)
     edges = [len(entries) for entries in schedule.slices]
     width = [sum(1 for s in schedule.column_map if s == index) for index in range(SLICES)]
-    recurring = 0
-    for entries in schedule.slices:
-        by_position = {}
-        for entry in entries:
-            by_position.setdefault(entry.position, set()).add(entry.column)
-        positions = sorted(by_position)
-        for index, position in enumerate(positions):
-            following = positions[(index + 1) % len(positions)]
-            if following != position:
-                recurring += len(by_position[position] & by_position[following])
+    recurring = [recurrences(schedule, distance) for distance in (1, 2, 3)]
+    outside = bound_violations(schedule)
     cycles = cycle_model.iteration_cycles(schedule)
     return "\n".join([
         f"layer order            {' '.join(str(r) for r in schedule.order)}",
         f"edges per slice        {' '.join(str(n) for n in edges)}",
         f"columns per slice      {' '.join(str(n) for n in width)}",
         f"largest layer in slice {largest} (position {where[0]}, slice {where[1]})",
-        f"recurring columns      {recurring}",
+        f"recurring columns      {' '.join(str(n) for n in recurring)} (1, 2 and 3 layers on)",
+        f"iteration bound        {'covered' if not outside else f'outside ({len(outside)} reasons)'}",
         f"cycles per iteration   {cycles:.1f} predicted",
     ])

@@ -486,6 +486,105 @@ module qldpc_tb;
     progress();
   endtask
 
+  // Two reads and three writes with rready (bready) held low, which the port
+  // must all take before it stops, then their responses in order
+  task automatic held_transfers();
+    logic [16:0] read_address [2];
+    logic [31:0] read_data [2];
+    logic [1:0] read_resp [2];
+    logic [16:0] write_address [3];
+    logic [1:0] write_resp [3];
+    bit take;
+    bit w_take;
+    bit aw_done;
+    bit w_done;
+    int count;
+    read_address = '{A_ITER_LIMIT, 17'h00014};
+    read_data = '{shadow_iter_limit, 32'h0};
+    read_resp = '{OKAY, SLVERR};
+    write_address = '{17'h00014, A_ITER_LIMIT, 17'h0007C};
+    write_resp = '{SLVERR, OKAY, SLVERR};
+
+    // The last response of an earlier transfer is taken at the next edge
+    axi_tick();
+    s_axi_rready = 1'b0;
+    foreach (read_address[i]) begin
+      s_axi_araddr = read_address[i];
+      s_axi_arvalid = 1'b1;
+      take = 0;
+      for (int cycles = 0; cycles < 20 && !take; cycles++) begin
+        #(SETTLE_NS);
+        take = s_axi_arready === 1'b1;
+        axi_tick();
+      end
+      if (!take) fail($sformatf("read %0d not taken with rready low", i));
+    end
+    s_axi_arvalid = 1'b0;
+    repeat (4) axi_tick();
+    #(SETTLE_NS);
+    if (s_axi_arready !== 1'b0) fail("arready high with two read responses waiting");
+    s_axi_rready = 1'b1;
+    count = 0;
+    for (int cycles = 0; count < 2 && cycles < 20; cycles++) begin
+      #(SETTLE_NS);
+      if (s_axi_rvalid === 1'b1) begin
+        if (s_axi_rdata !== read_data[count] || s_axi_rresp !== read_resp[count])
+          fail($sformatf("held read %0d: data %h response %b, expected %h %b", count, s_axi_rdata, s_axi_rresp,
+                         read_data[count], read_resp[count]));
+        count++;
+      end
+      axi_tick();
+    end
+    if (count != 2) fail($sformatf("%0d of two held read responses arrived", count));
+
+    s_axi_bready = 1'b0;
+    foreach (write_address[i]) begin
+      s_axi_awaddr = write_address[i];
+      s_axi_wdata = 32'h7;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      aw_done = 0;
+      w_done = 0;
+      count = 0;
+      while (!(aw_done && w_done) && count < 40) begin
+        #(SETTLE_NS);
+        take = !aw_done && s_axi_awready === 1'b1;
+        w_take = !w_done && s_axi_wready === 1'b1;
+        axi_tick();
+        if (take) begin
+          aw_done = 1;
+          s_axi_awvalid = 1'b0;
+        end
+        if (w_take) begin
+          w_done = 1;
+          s_axi_wvalid = 1'b0;
+        end
+        count++;
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      if (!(aw_done && w_done)) fail($sformatf("write %0d not taken with bready low", i));
+    end
+    repeat (4) axi_tick();
+    #(SETTLE_NS);
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0) fail("write port ready with three responses waiting");
+    s_axi_bready = 1'b1;
+    count = 0;
+    for (int cycles = 0; count < 3 && cycles < 40; cycles++) begin
+      #(SETTLE_NS);
+      if (s_axi_bvalid === 1'b1) begin
+        if (s_axi_bresp !== write_resp[count])
+          fail($sformatf("held write %0d: response %b, expected %b", count, s_axi_bresp, write_resp[count]));
+        count++;
+      end
+      axi_tick();
+    end
+    if (count != 3) fail($sformatf("%0d of three held write responses arrived", count));
+    shadow_write(A_ITER_LIMIT, 32'h7, 4'hF);
+    progress();
+  endtask
+
   // Register and aperture access with checks
   task automatic reg_write(input logic [16:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
     logic [1:0] resp;
@@ -979,6 +1078,25 @@ module qldpc_tb;
     wait_status(STATUS_LOCKED | STATUS_READY, STATUS_LOCKED | STATUS_READY, 400, "lock and core ready");
   endtask
 
+  // The forwarded core clock must run at the reference times fbdiv / refdiv
+  task automatic check_core_period();
+    realtime first;
+    real period;
+    real want;
+    int fbdiv;
+    int refdiv;
+    fbdiv = (shadow_pll_config[7:0] == 0) ? 1 : int'(shadow_pll_config[7:0]);
+    refdiv = (shadow_pll_config[11:8] == 0) ? 1 : int'(shadow_pll_config[11:8]);
+    want = ref_period_ns * refdiv / fbdiv;
+    @(posedge synd_clk);
+    first = $realtime;
+    repeat (16) @(posedge synd_clk);
+    period = ($realtime - first) / 16.0;
+    if (period < 0.99 * want || period > 1.01 * want)
+      fail($sformatf("core clock period %0.4f ns, expected %0.4f ns from PLL_CONFIG %h", period, want,
+                     shadow_pll_config));
+  endtask
+
   // Both resets from power-up, the core reset held 16 cycles after lock
   task automatic start_up();
     phase = "start-up";
@@ -994,6 +1112,7 @@ module qldpc_tb;
     repeat (CORE_RESET_CYCLES) synd_tick();
     rst_n = 1'b1;
     wait_core_ready();
+    check_core_period();
     checks_on = 1;
   endtask
 
@@ -1015,6 +1134,7 @@ module qldpc_tb;
 
     case (test_name)
       "workload": run_workload();
+      "bound": run_bound();
       "basic": run_basic();
       "cases": run_cases();
       "unbalanced": run_unbalanced();
@@ -1037,16 +1157,17 @@ module qldpc_tb;
     $finish;
   end
 
-  // Case full, with one iteration timed from three windows at limits 1, 2 and 3
-  task automatic run_workload();
+  // One iteration timed from three windows at limits 1, 2 and 3, the longer
+  // of the two differences, against the bound of 450 cycles at 64 lanes
+  task automatic run_timed_case(input string name);
     longint latency [3];
     longint iteration_cycles;
     int bound;
-    load_case("full");
+    load_case(name);
     start_up();
     load_all();
     if (window_count < 4 || window_limit[0] != 1 || window_limit[1] != 2 || window_limit[2] != 3)
-      fail("case full must begin with three windows at limits 1, 2 and 3");
+      fail($sformatf("case %s must begin with three windows at limits 1, 2 and 3", name));
     phase = "timed windows";
     for (int w = 0; w < 3; w++) timed_decode(w, latency[w]);
     iteration_cycles = latency[1] - latency[0];
@@ -1055,11 +1176,21 @@ module qldpc_tb;
     for (int w = 3; w < window_count; w++) decode(w);
     drain();
     bound = 450 * 64 / LANES;
-    $display("latencies %0d %0d %0d cycles", latency[0], latency[1], latency[2]);
+    $display("case %s: latencies %0d %0d %0d cycles", name, latency[0], latency[1], latency[2]);
     $display("FIGURE iteration_cycles %0d", iteration_cycles);
     $display("FIGURE lanes %0d", LANES);
     if (iteration_cycles > bound)
-      fail($sformatf("an iteration takes %0d cycles, above the bound of %0d", iteration_cycles, bound));
+      fail($sformatf("case %s: an iteration takes %0d cycles, above the bound of %0d", name, iteration_cycles,
+                     bound));
+  endtask
+
+  task automatic run_workload();
+    run_timed_case("full");
+  endtask
+
+  // The hardest window that the bound covers
+  task automatic run_bound();
+    run_timed_case("bound");
   endtask
 
   // Registers, error responses and STATUS, then case small with random stalls
@@ -1129,6 +1260,10 @@ module qldpc_tb;
       fail($sformatf("read accepted after a write of ITER_LIMIT returned %h, expected 6", data));
     shadow_write(A_ITER_LIMIT, 32'h6, 4'hF);
     reg_check(A_ITER_LIMIT, 32'h6);
+
+    phase = "held responses";
+    held_transfers();
+    reg_check(A_ITER_LIMIT, 32'h7);
 
     // Unlisted writes bypass the load FIFO, so nothing may slow them down
     phase = "write every cycle";
@@ -1217,8 +1352,8 @@ module qldpc_tb;
 
   // Each case after a core reset and a reload
   task automatic run_cases();
-    string names [6];
-    names = '{"limit1", "flip", "clip", "recur", "empty", "ahead"};
+    string names [7];
+    names = '{"limit1", "flip", "clip", "recur", "empty", "ahead", "counts"};
     foreach (names[i]) begin
       load_case(names[i]);
       if (i == 0) start_up();
@@ -1541,6 +1676,7 @@ module qldpc_tb;
     repeat (CORE_RESET_CYCLES) synd_tick();
     rst_n = 1'b1;
     wait_core_ready();
+    check_core_period();
     checks_on = 1;
     load_all();
     check_settings();

@@ -442,13 +442,78 @@ Three windows run at limits 10, 6 and 10.
     assert max(plan.counts()[p][1] for p in range(LAYERS)) == 1
 
 
+def bound_bases(slice_index):
+    """First row of each of a slice's 64 columns, so that every layer gets 10 or 11 of its edges.
+
+    A column covers rows b, b + 3, b + 6 and b + 9. Rows three apart thus
+    share columns, and each residue class of rows mod 3 takes two or four
+    bases with two columns and the rest with three.
+    """
+    light = {0: {0, 4}, 1: {0, 4}, 2: {0, 2, 4, 6}}
+    bases = []
+    for base in range(LAYERS):
+        count = 2 if base // 3 in light[base % 3] else 3
+        bases += [(base + slice_index) % LAYERS] * count
+    return bases
+
+
+def case_bound():
+    rng = np.random.default_rng(909)
+    columns = 384
+    bases = [bound_bases(s) for s in range(schedule.SLICES)]
+    rows = [[(bases[c % 6][c // 6] + 3 * i) % LAYERS for i in range(4)] for c in range(columns)]
+    blocks = [(row, c, int(rng.integers(BLOCK))) for c in range(columns) for row in rows[c]]
+    priors = random_priors(rng, columns, *FULL_PRIORS)
+    heavy = heavy_syndrome(rng, blocks)
+    windows = [(1, heavy), (2, heavy), (3, heavy),
+               (20, converging(rng, blocks, columns, priors, blocks, 20, 4))]
+    plan, results = write_case("bound", """
+The hardest full window that the iteration bound covers: 384 weight-4 columns over 1,536
+blocks, 11 edges of every layer in four slices and 10 in two, and every column read again
+three layers later, the nearest that the bound allows. One heavy syndrome runs at limits 1,
+2 and 3 for the cycle count, then a sparse error pattern at limit 20.
+""", blocks, columns, priors, windows)
+    assert schedule.bound_violations(plan) == []
+    assert plan.order == list(range(LAYERS))
+    assert plan.column_map == [c % 6 for c in range(columns)]
+    assert all(sorted(counts) == [10, 10, 11, 11, 11, 11] for counts in plan.counts())
+    assert schedule.recurrences(plan, 3) == 3 * columns
+    assert not any(converged for _, converged, _ in results[:3]) and results[3][1]
+
+
+def case_counts():
+    rng = np.random.default_rng(1010)
+    edges = [255, 192, 129, 64, 0, 127]
+    column_map, weights = [], []
+    for slice_index, count in enumerate(edges):
+        width = -(-count // 4)
+        column_map += [slice_index] * width
+        weights += [4] * (count // 4) + ([count % 4] if count % 4 else [])
+    columns = len(column_map)
+    blocks = []
+    for column, weight in enumerate(weights):
+        for row in sorted(rng.choice(LAYERS, size=weight, replace=False)):
+            blocks.append((int(row), column, int(rng.integers(BLOCK))))
+    priors = random_priors(rng, columns, *FULL_PRIORS)
+    windows = [(10, converging(rng, blocks, columns, priors, blocks, 10, 3)),
+               (4, heavy_syndrome(rng, blocks)),
+               (10, converging(rng, blocks, columns, priors, blocks, 10, 1))]
+    plan, results = write_case("counts", """
+Edge counts of 255, 192, 129, 64, 0 and 127 in slices 0 to 5, so that every bit of an
+edge count from 0 to 7 is set in some slice and the last edges of a slice fall on either
+check memory bank. Three windows run at limits 10, 4 and 10.
+""", blocks, columns, priors, windows, column_map=column_map)
+    assert [len(entries) for entries in plan.slices] == edges
+    assert all(any(count >> bit & 1 for count in edges) for bit in range(8))
+
+
 def main(argv=None):
     global output
     parser = argparse.ArgumentParser(description="Write the test case folders.")
     parser.add_argument("--out", type=Path, default=CASES, help="folder to write the cases into")
     output = parser.parse_args(argv).out
     for case in (case_full, case_small, case_limit1, case_flip, case_clip, case_recur,
-                 case_unbalanced, case_empty, case_ahead):
+                 case_unbalanced, case_empty, case_ahead, case_bound, case_counts):
         case()
 
 

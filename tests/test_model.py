@@ -13,7 +13,8 @@ from model import case_files, cycle_model, qldpc_model, schedule  # noqa: E402
 from tests import gen_cases  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-CASE_NAMES = ["full", "small", "limit1", "flip", "clip", "recur", "unbalanced", "empty", "ahead"]
+CASE_NAMES = ["full", "small", "limit1", "flip", "clip", "recur", "unbalanced", "empty", "ahead", "bound",
+              "counts"]
 IDENTITY = list(range(24))
 
 
@@ -269,6 +270,72 @@ def test_word_layouts():
 def test_predicted_iteration_of_full_window():
     cycles = cycle_model.iteration_cycles(schedule.build(uniform_graph(), 384))
     assert 250 <= cycles <= 320
+
+
+# Iteration bound
+
+def bound_graph():
+    rng = np.random.default_rng(10)
+    return [((gen_cases.bound_bases(c % 6)[c // 6] + 3 * i) % 24, c, int(rng.integers(64)))
+            for c in range(384) for i in range(4)]
+
+
+def moved(blocks, column, source, target):
+    return [(target if (row, c) == (source, column) else row, c, shift) for row, c, shift in blocks]
+
+
+def test_bound_covers_full_windows():
+    for blocks in (uniform_graph(), bound_graph()):
+        plan = schedule.build(blocks, 384, bounded=True)
+        assert schedule.bound_violations(plan) == []
+        assert max(max(counts) for counts in plan.counts()) == 11
+
+
+def test_bound_case_is_at_the_limit():
+    plan = schedule.build(bound_graph(), 384)
+    assert [schedule.recurrences(plan, distance) for distance in (1, 2, 3)] == [0, 0, 1152]
+    assert all(sorted(counts) == [10, 10, 11, 11, 11, 11] for counts in plan.counts())
+    # column 0 covers rows 0, 3, 6 and 9 in slice 0
+    closer = moved(bound_graph(), 0, 9, 8)
+    reasons = schedule.bound_violations(schedule.build(closer, 384, order=IDENTITY))
+    assert reasons == ["slice 0 reads local column 0 at positions 6 and 8"]
+    with pytest.raises(ValueError, match="outside the iteration bound"):
+        schedule.build(closer, 384, order=IDENTITY, bounded=True)
+
+
+def test_bound_refuses_twelve_edges():
+    # twelve columns in row 0, and rows 4, 8 and 16 so that no slice reads a column twice
+    blocks = [(0, c, 0) for c in range(12)] + [(8, 12, 0), (16, 13, 0), (8, 14, 0), (16, 15, 0), (4, 16, 0)]
+    plan = schedule.build(blocks, 17, order=IDENTITY, column_map=[0] * 14 + [1] * 3)
+    assert schedule.bound_violations(plan) == ["12 edges at position 0 in slice 0"]
+    plan = schedule.build(blocks, 17, order=IDENTITY, column_map=[0] * 11 + [1] + [0] * 2 + [1] * 3)
+    assert schedule.bound_violations(plan) == []
+
+
+def test_bound_counts_the_wrap():
+    # column 0 and one column of weight 1 in every row, all in slice 0
+    filler = [(row, row + 1, 0) for row in range(24)]
+
+    def reasons(rows):
+        blocks = [(row, 0, 0) for row in rows] + filler
+        plan = schedule.build(blocks, 25, order=IDENTITY, column_map=[0] * 25)
+        return schedule.bound_violations(plan)
+
+    assert reasons([22, 1]) == []
+    assert reasons([23, 1]) == ["slice 0 reads local column 0 at positions 23 and 1"]
+    assert reasons([23, 0]) == ["slice 0 reads local column 0 at positions 23 and 0"]
+
+    # a slice that reads a column at its only position reads it again in the next iteration
+    plan = schedule.build([(5, 0, 0)] + filler, 25, order=IDENTITY, column_map=[1] + [0] * 24)
+    assert schedule.bound_violations(plan) == ["slice 1 reads local column 0 at positions 5 and 5"] * 2
+
+
+def test_random_full_window_is_outside_bound():
+    blocks = gen_cases.random_graph(np.random.default_rng(0), 384, 4, 4)
+    plan = schedule.build(blocks, 384)
+    assert len(blocks) == 1536 and schedule.bound_violations(plan)
+    assert [schedule.recurrences(plan, distance) for distance in (1, 2)] == [110, 194]
+    assert cycle_model.iteration_cycles(plan) == 549
 
 
 # Committed cases
