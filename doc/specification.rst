@@ -380,6 +380,89 @@ drop the new window's first record as a repeat. The top never acknowledges a
 record that it drops.
 
 
+Slice port budgets
+------------------
+
+Every slice port is registered on both sides of the boundary, so each port
+path runs from a register in one level to a register in the other in one
+cycle of ``core_clk`` (740.7 ps). The slice is closed alone, with an input or
+output delay on each port counted from the mean clock arrival at its
+registers. That delay stands for the top's part of the path. On an input it
+is the clock-to-output of the spine register and the wire and buffers across
+the spine and the channel. On an output it is the wire and buffers, any logic
+in front of the spine register and that register's setup. The period less
+the delay is the slice's share, from which the 22 ps setup uncertainty is
+taken too.
+
+Both parts also carry the offset between the two levels' clocks. A slice's
+registers and the spine register at the other end of a port path share only
+the trunk and the row tap, which is worth 26 to 38 ps of reconvergence credit
+in decoder-35. The 5% OCV on the rest of the tree lets a spine register that
+launches into a slice clock up to about 90 ps later than the slice register
+that captures, and this comes on top of the data delay. The figures below are
+taken from flat timing of decoder-35 at the slow corner, which holds that
+offset as built, and each budget adds 30 ps for a rebuilt tree. That is
+what the skew limit of 120 ps leaves above the 91.3 ps measured across both
+levels.
+
+A budget is the decoder-35 figure plus 30 ps, rounded up to 5 ps. It is held
+at 60% of the period (444.42 ps) unless the figure alone already exceeds that.
+A distance is the longest over the six slices from a slice pin to the first
+spine cell past the buffers, as placed in decoder-35.
+
+=========  ==================================  ==========================================  ========  ======  ======  ======
+interface  ports                               spine register at the other end             distance  figure  budget  slice
+=========  ==================================  ==========================================  ========  ======  ======  ======
+``lmin_``  ``lmin_ready`` (in)                 C1's acknowledgement, beside the row        185 um    226.4   260     480.7
+``lmin_``  ``lmin_valid``, ``lmin_data``,      C1 row merge register, beside the row,      210 um    484.6   515     225.7
+           ``lmin_tag`` (out)                  with the merge logic in front of it
+``gmin_``  ``gmin_valid``, ``gmin_data``,      C4 row broadcast register                   375 um    412.0   444.42  296.3
+           ``gmin_tag`` (in)
+``ld_``    ``ld_valid``, ``ld_addr``,          load bus register of the slice              550 um    415.2   444.42  296.3
+           ``ld_data`` (in)
+``ctl_``   ``ctl_start``, ``ctl_stop`` (in)    sequencer's control register of the slice   195 um    363.7   395     345.7
+``sts_``   ``sts_iter_done``, ``sts_flip``,    sequencer's status register, middle row,    300 um    419.2   444.42  296.3
+           ``sts_stop_ack`` (out)              behind the reset gate
+``hd_``    ``hd_req``, ``hd_col`` (in)         readout's request register of the slice     230 um    328.5   360     380.7
+``hd_``    ``hd_valid``, ``hd_data`` (out)     readout's answer register, middle row       440 um    409.1   440     300.7
+``scan_``  ``scan_in`` (in)                    the chain's previous flop, in the top or    235 um    430.6   444.42  296.3
+                                               another slice
+``scan_``  ``scan_out`` (out)                  the chain's next flop or the top's port     320 um    415.2   444.42  296.3
+=========  ==================================  ==========================================  ========  ======  ======  ======
+
+Every interface runs on ``core_clk`` in func mode. Figures, budgets and the
+slice's share are in ps. The figure is the largest over the interface's pins,
+in the terms of the slice's constraints: on an input, from the late clock at
+the slice's mean register to the first cell inside the slice, and on an
+output, what the required time at the slice's last cell leaves of the period
+after the early clock, less the uncertainty.
+
+The ``lmin_`` outputs are the one interface above 60%, at 69.5%. The row
+merge sits between C0 and C1 by design (see `Merge network and the five-cycle
+loop`_), and in decoder-35 that path holds about 110 ps of wire, 315 ps of
+merge logic in seven gates and 105 ps of hold buffers. The hold buffers are
+there because C1 is clocked after the slice's port registers. The slice keeps
+225.7 ps for the clock-to-output of its port register and its output buffer,
+which take about 190 ps in slice-42, so the budget tightens the slice by
+70.6 ps against the earlier 60%.
+
+Four of the budgets held at 60% leave less than the full allowance above
+their figures: 13.8 ps on ``scan_in``, 25.2 ps on the ``sts_`` outputs and
+29.2 ps on ``ld_`` and ``scan_out``. ``gmin_`` keeps 32.4 ps. It reaches
+375 um because part of the north and south rows' C4 lanes were placed at the
+middle row, and C4 beside its row would bring the figure down to about
+230 ps. ``ld_valid`` is driven from the load path at the north end, which is
+why it comes from 550 um for the south row. The scan chains are timed at
+``core_clk`` in func mode too, because the scan flops' scan inputs are timed
+whatever ``scan_en`` holds. They carry no data there.
+
+``rst`` and ``slice_id`` keep 60% of the period. Hold has no outside delay at
+any port, since flat timing at the fast corner reads at least 28.9 ps of
+hold slack through every interface. In the test modes ``test_clk`` runs at
+10 ns and every port keeps 60% of that period. The same paths take well under
+1 ns there, so nothing calls for a budget by interface.
+
+
 Hazards and ordering
 --------------------
 
@@ -424,14 +507,54 @@ The bound of 450 cycles an iteration at 64 lanes rests on these figures:
   between its write rank in the first layer and its read position in the
   later one. The layer-order rule therefore keeps a column out of the next
   two processed layers wherever the graph allows, and the wrap from the last
-  position to the first counts too. In a scratch run of the slice with 10
-  edges a layer, keeping only the next layer clear gave 394 cycles an
-  iteration against 287 with two layers clear.
+  position to the first counts too.
 * The convergence decision holds the next iteration's first merged result for
   about 10 cycles.
 
-The schedule generator prints its prediction for a schedule, and the
-testbench measures the real figure on the full window.
+The bound covers exactly the windows whose schedule meets two rules in every
+slice:
+
+* At most 11 edges at each position.
+* No column is read again within the slice's next two processed layers (the
+  next two positions at which the slice has edges). The wrap from position 23
+  to position 0 of the next iteration counts, so a slice with edges at only
+  one or two positions is outside.
+
+The schedule generator checks both rules on every schedule it builds, says in
+its report whether the bound covers it, and refuses an uncovered schedule when
+asked for a bounded one. Its own column map and layer order aim for both
+rules, but a graph whose rows share columns widely leaves them whatever the
+order.
+
+The test case ``bound`` is the hardest covered full window: 384 columns of
+weight 4 (1,536 blocks), 11 edges at every position in four slices and 10 in
+two, and every column read again three layers later, the nearest that the
+rules allow (1,152 recurrences). The testbench run ``bound`` times it like the
+full window and fails above 450 cycles at 64 lanes. The number of recurrences
+matters less than the write ranks of the recurring columns: a search of the
+cycle model that moved blocks and columns within slices found no covered
+window above 339 cycles, and the testbench measured 334 on that one.
+
+Windows outside the rules can miss the bound, as the cycle model and the
+testbench show beside the covered case:
+
+=================================================  ===========  =========
+full window, 384 columns and 1,536 blocks          cycle model  testbench
+=================================================  ===========  =========
+``bound``, the hardest covered                     287          285
+random rows, seed 0                                549          528
+every column read again two layers later           410          not run
+=================================================  ===========  =========
+
+The random window is the case generator's ``random_graph`` for 384 columns
+of weight 4 with ``numpy.random.default_rng(0)``, scheduled with the
+generator's own column map and layer order. It has up to 13 edges at a
+position in a slice, 110 columns read again in the next processed layer and
+194 two layers later. Its testbench figure comes from a scratch run. Keeping
+only the next layer clear is not enough either: with column ``c`` on rows
+``b``, ``b + 2``, ``b + 4`` and ``b + 6`` (``b = c div 16``) in the identity
+order the model gives 410 cycles, and the same search took such windows to
+477.
 
 
 Top level
@@ -590,11 +713,43 @@ levels; the slice tree gets 250 ps and 60 ps of that. The top's row taps are
 balanced to the slice's port-register latency, since the merge buses cross
 the boundary on short register-to-register paths.
 
+The forwarded clocks ``synd_clk`` and ``corr_clk`` each leave through a
+fixed buffer on a leaf of the tree and the port's own buffer, so they reach
+their pins about 75 ps after the registers on that leaf (decoder-37). The
+streams are timed from those pins, which takes that offset from every stream
+input. The registers that capture a stream input (the syndrome input
+register, ``synd_ready`` and the correction output registers, 143 in all)
+are therefore clocked through two extra buffers after the tree is built,
+about 55 ps later than the rest of the core. Their inputs had about 90 ps of
+hold to give, and the correction outputs, which the same registers launch,
+about 80 ps of setup. Feeding the forwarded clock's buffer from higher up the
+tree instead was tried and gained nothing, since the nets up there are far
+from the pins.
+
 Slices have M1 and M2 rails with M5 and M6 straps and supply pins on M6. The
 top adds an M7, M8 and M9 mesh from the VDD and VSS bumps, and leaves out the
-PLL and its ring, where VDDA and VSSA run on M8 and M9 from their own bumps.
+PLL, where VDDA and VSSA run on M8 and M9 from their own bumps. The core
+mesh may run inside the PLL's 10 um ring, which keeps out only cells.
 The static IR drop is shared as 1% in a slice and 2% at the top for the core
 rails, and 2% on VDDA and VSSA.
+
+For the drop analysis the SRAMs draw 1.8 mW per ``fakeram7_64x256`` and
+1.0 mW per other macro, so a slice's 32 memories draw
+1.8 + 31 x 1.0 = 32.8 mW. At the top each slice counts as one block whose
+power is its cells' power on the workload, read from the slice's own
+sign-off power run, plus those 32.8 mW. The slice's cells drew 29.1 mW
+there (slice-42), so each slice counts at 61.9 mW and the six at 371 mW.
+The figure is written by a script from that run's report. The slice's own
+analysis counts the memories at their Liberty power on the workload as
+well as the 32.8 mW (258.8 mW of memories, 287.8 mW in all), so its drop
+figure is conservative.
+
+A slice's current enters the top's grid at the middle of each of its M6
+supply pins, 50 a rail, all at the slice's middle in x. The top's M7 straps
+therefore come in VDD and VSS pairs centred on that line in both columns of
+slices. The two columns' middles lie 234.34 um apart, which gives 22 pairs
+at a pitch of 10.652 um. M8 and M9 run at a pitch of 12.5 um, so each feed
+point lies within 6.3 um of an M8 strap of its rail.
 
 Scan chains are per clock domain: core chains shift on ``test_clk`` through
 the test clock mux, and the AXI chain on ``axi_aclk``, which the tester drives
