@@ -65,6 +65,7 @@ slice-39       slice    routed                 16.2 (-57.7)      0 (-58)        
 slice-40       slice    routed                 25.4 (7.2)        0 (0)                8.6    3,657     82,740     22,004 (67%)
 slice-41       slice    routed                 -- (--)           -- (--)              --     --        --         --
 slice-42       slice    routed                 30.6 (-30.2)      0 (-32)              6.3    110,447   86,147     22,210 (62%)
+slice-43       slice    routed                 23.8 (-66.6)      0 (-570)             9.4    --        85,152     22,136 (62%)
 decoder-1      decoder  power grid failed      --                --                   --     --        --         --
 decoder-2      decoder  placed                 -298.0 (-289.8)   -231,626 (-152,919)  56.2   256       123,201    --
 decoder-3      decoder  placed                 -261.5 (-257.7)   -84,670 (-68,473)    60.3   256       122,368    220,173 (65%)
@@ -101,6 +102,11 @@ decoder-33     decoder  routed, ECO            -88.0 (-189.6)    -4,355 (-3,123)
 decoder-34     decoder  routed, ECO            -208.3 (-151.3)   -4,885 (-4,999)      2.5    --        --         --
 decoder-35     decoder  routed, ECO            -88.0 (-189.6)    -4,355 (-3,123)      7.2    --        121,497    236,376 (66%)
 decoder-36     decoder  routed, ECO            -108.4 (-127.4)   -4,871 (-1,636)      3.1    --        122,568    236,373 (66%)
+decoder-37     decoder  routed, ECO            -151.5 (-124.8)   -6,940 (-1,583)      8.2    --        121,517    236,125 (66%)
+decoder-38     decoder  routed, ECO            -64.3 (-155.3)    -608 (-947)          10.0   --        123,055    236,187 (66%)
+decoder-39     decoder  routed, ECO            -64.3 (-155.3)    -608 (-947)          10.0   --        123,055    236,187 (66%)
+decoder-40     decoder  routed, ECO            -63.4 (-257.5)    -715 (-3,854)        3.4    --        125,361    236,355 (66%)
+decoder-41     decoder  routed, ECO            -45.0 (-89.5)     -580 (-1,382)        4.8    --        124,621    236,439 (66%)
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -214,8 +220,10 @@ decoder-24   decoder-21 at 28% fill, SLVT share of 21.6% after the repair
 slice-41     scan output buffers, the tie net renamed, M5 straps at 2.7 um;
              the whole sign-off passed but for a bench race and the record,
              and the slice finished at 67% (``slice-42.rst``)
-slice-42     outline sized for 62% when finished, 134.3 x 272.4 um, the
-             current state, ``SIGNOFF PASS`` (``slice-42.rst``)
+slice-42     outline sized for 62% when finished, 134.3 x 272.4 um,
+             ``SIGNOFF PASS`` (``slice-42.rst``)
+slice-43     port budgets by interface, ``lmin_`` outputs at 515 ps; the
+             closing state (``decoder-37.rst``)
 decoder-25   the new merge loop (row merge into C1, lift on a credit), views
              of slice-40, placement and a trial global route only
 decoder-26   first clock tree at the top, with slice-41's finished views; the
@@ -242,6 +250,17 @@ decoder-35   40 ps of setup margin in the ECO, flat timing met; the current
 decoder-36   M8 and M9 at a 12.5 um pitch; the drop at the slices' pins
              falls by a third, +1.3 ps after the ECO, not signed off
              (``decoder-30.rst``)
+decoder-37   streams timed from the forwarded clocks' pins in func mode, M7
+             pairs centred on the slices' feed points; synd_ready -34.2 ps
+             after the ECO (``decoder-37.rst``)
+decoder-38   on slice-43, stream capture registers behind two BUFx2; the
+             shift pass's hold repair broke func setup (``decoder-37.rst``)
+decoder-39   streams timed from the pins in every mode; +42.6 ps after the
+             ECO, timing and drop checks of sign-off run (``decoder-37.rst``)
+decoder-40   BUFx4 chain, uncertainty on the forwarded clocks; the shift
+             pass padded 2,361 endpoints, -65.6 ps (``decoder-37.rst``)
+decoder-41   the shift pass repairs only real misses; +42.2 ps, the
+             closing state (``decoder-37.rst``)
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the
