@@ -108,3 +108,28 @@ Paths through the memories rest on their typical-only views. decoder-35 was
 not repaired against the forwarded clocks, and slice-42 was not closed again
 under its new budgets. The slice's SDC was read by the layout tool and by
 the timer that sign-off runs, in every mode, but not by synthesis.
+
+Closing build (decoder-42)
+--------------------------
+
+``make own-checks`` on the closing build read, at the slow corner in func
+mode (every other mode and the fast corner in the check's summary):
+
+.. code-block:: text
+
+    setup slack, func slow                         5.0 ps      >= 0  PASS
+    hold slack, func fast                          5.5 ps      >= 0  PASS
+    insertion delay, func slow                   683.5 ps    <= 640  FAIL
+    clock skew, func slow                        157.9 ps    <= 120  FAIL
+    synd_clk input setup, func slow               62.1 ps      >= 0  PASS
+    corr_clk output setup, func slow              46.0 ps      >= 0  PASS
+    lmin input budget, func slow                 274.5 ps    <= 260  FAIL
+    hd input budget, func slow                   430.7 ps    <= 360  FAIL
+
+Every path meets setup and hold in every mode and corner. The insertion and
+skew figures take in the 143 stream capture registers, which are clocked
+about 80 ps after the rest of the core on purpose, and they miss the
+specification's 640 ps and 120 ps at the slow corner (456.1 ps and 113.3 ps
+at the fast one). Two of the slice's budgets, derived from decoder-35, are
+exceeded at the boundary by the closing layout, with +233.1 ps and +107.5 ps
+of setup left on those paths. All three stand in the pending list.

@@ -1,5 +1,5 @@
 name,figure,value
-decoder,bench_cycles,28250
+decoder,bench_cycles,28268
 decoder,bench_iteration_cycles,285
 decoder,bench_lanes,64
 decoder,cell_area_um2,15538.3
@@ -16,7 +16,7 @@ decoder,setup_slack_ns,0.04617
 decoder,synth_cells,65318
 decoder,timed_endpoints,149094
 decoder,wire_length_um,3.03015e+06
-slice,bench_cycles,28250
+slice,bench_cycles,28268
 slice,bench_iteration_cycles,285
 slice,bench_lanes,64
 slice,cell_area_um2,12268.2
