@@ -139,7 +139,9 @@ equivalence proof of the finished netlist of each level, and the
 four-state reset check. A router violation or negative slack after routing
 fails it unless `signoff/pending` lists that level's routing or slack.
 `.ci/run` installs what it needs and calls it. On the quiet machine, the
-landing run of commit d8cdb9c took 31 minutes (1,872 s).
+landing run of commit d8cdb9c took 31 minutes (1,872 s). A run on a fresh
+clone of commit 3b17492 passed all 12 steps in 35 minutes while other runs
+shared the machine.
 
     make signoff
 
