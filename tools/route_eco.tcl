@@ -1,4 +1,4 @@
-# Timing ECO on the routed top, run between the detailed route and the fill
+# Timing ECO on a routed level, run between the detailed route and the fill
 
 # The layout tool's repair on extracted wires: it buffers and resizes for the
 # hold and setup misses that remain after routing, reroutes the nets that it
