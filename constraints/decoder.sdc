@@ -105,9 +105,7 @@ set_clock_uncertainty -hold 8 [get_clocks {synd_clk corr_clk}]
 # The syndrome source and the correction sink run on the forwarded clocks,
 # so each budget counts from the rising edge at that clock's pin and the
 # capture is the next rising edge there. The tester does the same in the
-# test modes, where the forwarded clocks come from test_clk, since the
-# registers that capture the streams are clocked later than the rest of the
-# core to match the pins.
+# test modes, where the forwarded clocks come from test_clk.
 set synd_inputs [get_ports {synd_valid synd_data[*] synd_last}]
 set synd_outputs [get_ports synd_ready]
 set corr_inputs [get_ports corr_ready]

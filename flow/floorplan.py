@@ -60,6 +60,21 @@ SPINE_UTILIZATION = 0.50
 # put the lift registers halfway up the row pitch, and the pitch's wire then
 # fell into the centre merge's cycle.
 GROUP_LANES = 8
+
+# The row lanes (C1 and C4) of the north and south rows stand in a region at
+# the group's height beside their row in the same way. Left free, part of
+# them went to the middle row, and the slices' lmin_ outputs and gmin_
+# inputs took up to 514 and 488 ps outside the slice (decoder-43). The
+# middle row's lanes share the centre's band and stay free: in the centre's
+# region they widened it to 65 um, the cells left outside it crowded into
+# the 7 um beside it, and the detailed route ended with 286 violations there
+# (decoder-47).
+
+# The lift gate of a row clocks the lift registers (C2) at the centre, so it
+# stays out of the row's region. Placed beside the row, it took a 135 ps
+# tree of its own down to the centre, which broke the insertion limit
+# (671.5 ps on decoder-45).
+ROW_LANE_PARTS = ("g_lane*", "u_merge_gate*", "u_broadcast_gate*")
 CENTRE_FILL = 0.35
 CENTRE_GROWTH = 1.2
 PLL_X = 50.0
@@ -69,6 +84,26 @@ PLL_SIGNAL_KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 TOP_NORTH_PINS = ["synd_*", "s_axi_*", "ref_clk", "axi_aclk", "test_clk", "rst_n",
                   "axi_aresetn", "scan_in*", "test_mode", "scan_en"]
 TOP_SOUTH_PINS = ["corr_*", "scan_out*"]
+
+# The stream pins stand together over the spine, with the forwarded clock in
+# their middle. Spread along the whole edge, corr_clk stood 180 um from the
+# spine, and the stream capture registers had to be clocked 80 ps late to
+# meet the pins (decoder-42).
+STREAM_GROUPS = {"north": ("synd_*", "synd_clk"), "south": ("corr_*", "corr_clk")}
+STREAM_PIN_SPAN = 48.0
+
+# The registers that take a stream input (the syndrome input register,
+# synd_ready and the correction port registers) stand in a region under
+# their pins. Left free, the placer put them beside the syndrome buffer and
+# the correction queue, 200 to 300 um from the edge. The window state that
+# decides synd_ready stands there too, since its logic lies between
+# synd_valid and synd_ready: with only synd_ready under the pins, that logic
+# stayed with the state some 200 um away and the path missed by 204.5 ps
+# (decoder-44).
+STREAM_REGISTERS = {"north": ["u_spine.u_syndrome.beat_*", "u_spine.u_syndrome.synd_ready*",
+                              "u_spine.u_syndrome.full*", "u_spine.u_syndrome.fill_window*"],
+                    "south": ["u_spine.u_readout.corr_*", "u_spine.u_readout.spare_valid*"]}
+STREAM_REGION_DEPTH = 6.0
 
 
 def snap_up(value, step):
@@ -229,16 +264,20 @@ proc place_region {name box patterns} {
 
 # Names are matched without the escapes that a netlist puts before brackets.
 DECODER_REGION_PROC = """\
-proc place_region_of {name box pattern} {
+proc place_region_of {name box patterns} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $units)}}]
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\\\ {}} [$inst getName]]]} {
-      $region addInst $inst
-      incr count
+    set inst_name [string map {\\\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $region addInst $inst
+        incr count
+        break
+      }
     }
   }
   if {$count == 0} {
@@ -709,22 +748,47 @@ def decoder_floorplan(args):
     spine_x1 = x_east - CHANNEL
     group_height = GROUP_LANES * lanes["pitch"]
     regions = ["# Decoder placement regions written by floorplan.py", "", DECODER_REGION_PROC]
-    for group in range(LANES // GROUP_LANES):
-        prefix = f"u_spine.u_merge.g_group[{group}].g_centre"
+    cells_by_name = [(master, name) for master, name in flatten(modules, args.top)]
+
+    def lane_region(region, y0, members):
         area = 0.0
-        for master, name in flatten(modules, args.top):
-            if name.startswith(prefix):
-                base, _, flavour = master.partition("_ASAP7")
-                cell_width, cell_height = sizes[SCAN_TWINS.get(base, base) + "_ASAP7" + flavour]
-                area += cell_width * cell_height
+        for master, name in cells_by_name:
+            for prefix, part in members:
+                if name.startswith(prefix) and fnmatchcase(name[len(prefix):], part):
+                    base, _, flavour = master.partition("_ASAP7")
+                    cell_width, cell_height = sizes[SCAN_TWINS.get(base, base) + "_ASAP7" + flavour]
+                    area += cell_width * cell_height
+                    break
         if area == 0:
-            raise SystemExit(f"floorplan: no cells under {prefix}")
+            raise SystemExit(f"floorplan: no cells in region {region}")
         region_width = min(spine_x1 - spine_x0, CENTRE_GROWTH * area / CENTRE_FILL / group_height)
         x0 = (spine_x0 + spine_x1 - region_width) / 2
-        y0 = middle_y + lanes["first_y"] + group * group_height
-        pattern = prefix.replace("[", "\\[").replace("]", "\\]") + "*"
-        regions.append(f"place_region_of centre{group} {{{x0:.3f} {y0:.3f} {x0 + region_width:.3f} "
-                       f"{y0 + group_height:.3f}}} {{{pattern}}}")
+        patterns = " ".join("{" + prefix.replace("[", "\\[").replace("]", "\\]") + part + "}"
+                            for prefix, part in members)
+        regions.append(f"place_region_of {region} {{{x0:.3f} {y0:.3f} {x0 + region_width:.3f} "
+                       f"{y0 + group_height:.3f}}} {{{patterns}}}")
+
+    # centre lanes of each group
+    for group in range(LANES // GROUP_LANES):
+        lane_region(f"centre{group}", middle_y + lanes["first_y"] + group * group_height,
+                    [(f"u_spine.u_merge.g_group[{group}].", "g_centre*")])
+
+    # row lanes (C1 and C4) of the north and south rows, beside their row
+    for group in range(LANES // GROUP_LANES):
+        for row in (0, 2):
+            prefix = f"u_spine.u_merge.g_group[{group}].g_row[{row}]."
+            lane_region(f"row{row}_{group}", slices[2 * row][2] + lanes["first_y"] + group * group_height,
+                        [(prefix, part) for part in ROW_LANE_PARTS])
+
+    spine_centre = (spine_x0 + spine_x1) / 2
+    stream_x0 = spine_centre - STREAM_PIN_SPAN / 2
+    stream_x1 = spine_centre + STREAM_PIN_SPAN / 2
+    for side, y0, y1 in (("north", oy + height - STREAM_REGION_DEPTH, oy + height),
+                         ("south", oy, oy + STREAM_REGION_DEPTH)):
+        patterns = " ".join("{" + p.replace("[", "\\[").replace("]", "\\]") + "}"
+                            for p in STREAM_REGISTERS[side])
+        regions.append(f"place_region_of stream_{side} {{{stream_x0:.3f} {y0:.3f} {stream_x1:.3f} "
+                       f"{y1:.3f}}} {{{patterns}}}")
     Path(args.out, "regions.tcl").write_text("\n".join(regions) + "\n")
 
     # The PLL's pins sit on M5 tracks of its own origin, so the origin
@@ -808,12 +872,19 @@ proc cut_rows_under {x0 y0 x1 y1} {
     if rest:
         print(f"  {len(rest)} ports named in no side list go south: {rest[:4]}")
     pins = []
-    slots = track_slots("M5", keepout[2] + 2.0, die_width - 10.0, 4)
-    for name, x in zip(north, spread(slots, len(north))):
-        pins.append((name, "M5", x, die_height))
-    slots = track_slots("M5", 10.0, die_width - 10.0, 4)
-    for name, x in zip(south + rest, spread(slots, len(south + rest))):
-        pins.append((name, "M5", x, 0.0))
+    sides = {"north": (north, track_slots("M5", keepout[2] + 2.0, die_width - 10.0, 4), die_height),
+             "south": (south + rest, track_slots("M5", 10.0, die_width - 10.0, 4), 0.0)}
+    for side, (side_names, slots, y) in sides.items():
+        pattern, clock = STREAM_GROUPS[side]
+        stream = [n for n in side_names if matches(n.split("[")[0], [pattern]) and n != clock]
+        stream.insert(len(stream) // 2, clock)
+        others = [n for n in side_names if n not in stream]
+        inner = [x for x in slots if abs(x - spine_centre) <= STREAM_PIN_SPAN / 2]
+        outer = [x for x in slots if abs(x - spine_centre) > STREAM_PIN_SPAN / 2 + 1.0]
+        for name, x in zip(stream, spread(inner, len(stream))):
+            pins.append((name, "M5", x, y))
+        for name, x in zip(others, spread(outer, len(others))):
+            pins.append((name, "M5", x, y))
     write_pins_tcl(Path(args.out, "pins.tcl"), pins)
 
     Path(args.out, "floorplan.mk").write_text(

@@ -55,15 +55,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement, and they also drive the slices' scan_in pins, which a slice reads only while scan_en is high"
 
-# Stream capture registers
-# The streams are timed from the forwarded clocks' pins, which the clock
-# reaches some 75 ps after the leaves of the tree. The registers that capture
-# a stream input are clocked through two extra buffers to match, and the
-# correction output registers among them launch the outputs from there.
-[[timing.offset]]
-name = ["u_spine.u_syndrome.beat_*", "u_spine.u_syndrome.synd_ready*", "u_spine.u_readout.corr_valid*", "u_spine.u_readout.corr_data*", "u_spine.u_readout.corr_last*", "u_spine.u_readout.corr_converged*", "u_spine.u_readout.corr_iterations*", "u_spine.u_readout.spare_valid*"]
-reason = "registers that capture the syndrome and correction streams are clocked later to meet the forwarded clocks at the pins (specification, Clock tree, power and test)"
-
 # The port takes whole 32-bit words and ignores address bits 1:0, as the
 # interface specification states.
 [[allow]]

@@ -58,9 +58,6 @@ endif
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_settings.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
-# Buffers on the clock pins of the stream capture registers
-export STREAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
-export STREAM_CLOCK_STAGES = 2
 export TREE_SDC_FILE = $(DECODER_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 

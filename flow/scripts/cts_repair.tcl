@@ -124,68 +124,6 @@ if {[llength $::memory_clock_pins] > 0} {
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 
-# Stream capture registers
-# The streams in func mode are timed from the forwarded clocks' pins, which
-# the clock reaches through its own buffer and the port's, some 70 ps after
-# the leaf that feeds them. The registers that capture a stream input are
-# therefore clocked later by a short chain of buffers on their clock pins,
-# so that they see the edge about when the syndrome source and the
-# correction sink do. At routing their inputs had about 90 ps of hold and
-# -35 to +20 ps of setup (decoder-37). Two BUFx2 moved them about 80 ps and
-# left 75 ps of slew at their clock pins at the typical corner (decoder-39),
-# so the chain is of BUFx4.
-set stream_registers [dict create]
-set pending {}
-foreach port [get_ports -quiet -filter "direction == input" {synd_* corr_*}] {
-  set bterm [$block findBTerm [get_full_name $port]]
-  lappend pending [$bterm getNet]
-}
-set seen [dict create]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $seen [$net getName]]} {
-    continue
-  }
-  dict set seen [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] || [string match DFF* $master]} {
-      if {[[$iterm getMTerm] getName] eq "D"} {
-        dict set stream_registers [$inst getName] [$inst findITerm CLK]
-      }
-      continue
-    }
-    if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-}
-set stream_leaves [dict create]
-dict for {name clock_pin} $stream_registers {
-  dict lappend stream_leaves [[$clock_pin getNet] getName] [get_pins [[$clock_pin getInst] getName]/CLK]
-}
-dict for {leaf clock_pins} $stream_leaves {
-  for {set stage 0} {$stage < $::env(STREAM_CLOCK_STAGES)} {incr stage} {
-    insert_buffer -buffer_cell $::env(STREAM_CLOCK_BUFFER) -load_pins $clock_pins \
-      -buffer_name clkbuf_stream -net_name clknet_stream
-  }
-}
-if {[dict size $stream_registers] > 0} {
-  utl::info FLW 43 "cts: [dict size $stream_registers] stream capture registers on [dict size $stream_leaves] delayed leaves"
-  detailed_placement
-  estimate_parasitics -placement
-}
-
 # The memories need about 50 ps of hold on every input at every corner, some
 # five buffers a pin, which is more than the repair's default cap of 20% of
 # the instances.
