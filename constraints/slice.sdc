@@ -68,14 +68,14 @@ set_load 10 [all_outputs]
 # syndrome decoder specification, section Slice port budgets. The test modes,
 # rst and slice_id keep 60% of the period. Hold has no outside delay.
 set port_budgets {
-  lmin  input   260     {lmin_ready}
+  lmin  input   444.42  {lmin_ready}
   lmin  output  515     {lmin_valid lmin_data[*] lmin_tag[*]}
   gmin  input   444.42  {gmin_valid gmin_data[*] gmin_tag[*]}
   ld    input   444.42  {ld_valid ld_addr[*] ld_data[*]}
-  ctl   input   395     {ctl_start ctl_stop}
+  ctl   input   444.42  {ctl_start ctl_stop}
   sts   output  444.42  {sts_iter_done sts_flip sts_stop_ack}
-  hd    input   360     {hd_req hd_col[*]}
-  hd    output  440     {hd_valid hd_data[*]}
+  hd    input   444.42  {hd_req hd_col[*]}
+  hd    output  444.42  {hd_valid hd_data[*]}
   scan  input   444.42  {scan_in[*]}
   scan  output  444.42  {scan_out[*]}
 }

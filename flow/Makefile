@@ -80,6 +80,18 @@ SLICE_MACROS = fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256 fakeram7_128
 SLICE_MACRO_LIBS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 SLICE_MACRO_LEFS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 
+# The timing ECO works on the routed slice before the fill, as at the top,
+# on the func mode's constraints with both corners loaded. Without it
+# slice-45 missed hold at the fast corner on three ld_data inputs, by up to
+# 1.8 ps, after the route's extraction. Hold keeps the tree step's 10 ps,
+# which also covers the 4 to 6 ps by which flat timing reads hold inside a
+# slice worse.
+SLICE_ECO_SETUP_MARGIN ?= 10
+SLICE_ECO_HOLD_MARGIN ?= 10
+SLICE_ECO = cd $(SLICE_OUT)/layout && RESULTS=$(SLICE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_DIR=$(FLOW_DIR) ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+  MACRO_LIBS="$(SLICE_MACRO_LIBS)" DONT_USE_CELLS="$(DONT_USE)" OMP_NUM_THREADS=$(PNR_THREADS)
+
 # Slice keys
 SLICE_KEYS = $(SLICE_OUT)/layout/keys
 SLICE_PLACE_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(FLOW_DIR)/slice/config.mk \
@@ -87,7 +99,7 @@ SLICE_PLACE_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(FLOW_DIR)/slice/config.mk \
 SLICE_PLACE_KEY := $(call layout_key,$(SLICE_PLACE_INPUTS),$(FLOW_SETTINGS))
 SLICE_CTS_KEY := $(call layout_key,,cts $(SLICE_PLACE_KEY))
 SLICE_GRT_KEY := $(call layout_key,,grt $(SLICE_CTS_KEY))
-SLICE_ROUTE_KEY := $(call layout_key,,route $(SLICE_GRT_KEY))
+SLICE_ROUTE_KEY := $(call layout_key,$(ROUTE_ECO_TCL_slice),route $(SLICE_GRT_KEY) $(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN))
 SLICE_FINAL_KEY := $(call layout_key,,final $(SLICE_ROUTE_KEY))
 SLICE_PLACED = $(SLICE_KEYS)/place.$(SLICE_PLACE_KEY)
 SLICE_CTS_DONE = $(SLICE_KEYS)/cts.$(SLICE_CTS_KEY)
@@ -158,7 +170,10 @@ $(SLICE_GRT_DONE): $(SLICE_CTS_DONE) $(if $(wildcard $(SLICE_RESULTS)/5_1_grt.od
 
 $(SLICE_ROUTED): $(SLICE_GRT_DONE) $(if $(wildcard $(SLICE_RESULTS)/5_route.odb),,FORCE)
 	rm -f $(SLICE_KEYS)/{route,final}.*
-	$(SLICE_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_LATE_FLOW) do-5_2_route
+	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_before_eco.odb
+	$(SLICE_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_slice) 2>&1 | tee route_eco.log
+	$(SLICE_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(SLICE_REPORT) STAGE=route $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee route_report.log
 	cd $(SLICE_OUT)/layout && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
 	  MACRO_LEFS="$(SLICE_MACRO_LEFS)" DEF=final.def IMAGE=routed_full.png WIDTH=1600 \

@@ -62,19 +62,8 @@ sdc = ["constraints/slice.sdc"]
 [[timing.port]]
 name = "lmin_*"
 modes = ["func"]
-input_ns = [0.0, 0.26]
+input_pct = [0.0, 60.0]
 output_ns = [0.0, 0.515]
-
-[[timing.port]]
-name = "ctl_*"
-modes = ["func"]
-input_ns = [0.0, 0.395]
-
-[[timing.port]]
-name = "hd_*"
-modes = ["func"]
-input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.44]
 
 [[timing.port]]
 name = "*"

@@ -43,6 +43,12 @@ export SKIP_REPORT_METRICS = 1
 # setup repair, held well under the project's SLVT limit of 35% of the cells
 export SLVT_LIMIT_PERCENT = 20
 
+# Slew and load repair keep 20% under the limits. With none, extraction after
+# routing read 16 pins up to 61.6 ps over the 320 ps slew limit, on scan and
+# data nets beside the prior memory that the global route's repair had left
+# within it (slice-44).
+export SLEW_MARGIN = 20
+
 # Clock tree
 # Placement is timed at the slow corner alone, as CI runs it. The Makefile
 # sets BOTH_CORNERS for the clock tree and routing, which load the fast
