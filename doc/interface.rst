@@ -68,11 +68,8 @@ outputs            edge of ``corr_clk``, and the     launching edge and settles 
 So the source may take up to 370 ps from its clock edge to the block's pins,
 and it sees ``synd_ready`` 370 ps before the edge that captures it, which
 leaves it the rest of the cycle for its own logic and setup. The correction
-sink has 330 ps in the same way. The block's registers that capture a
-stream input are clocked a little later than the rest of the core (the
-specification, Clock tree, power and test), so that they see the edge about
-when the source does. AXI has 590 ps against ``axi_aclk``, counted from the
-mean clock arrival at the AXI registers.
+sink has 330 ps in the same way. AXI has 590 ps against ``axi_aclk``,
+counted from the mean clock arrival at the AXI registers.
 
 
 Syndrome stream

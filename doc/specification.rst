@@ -396,71 +396,73 @@ taken too.
 
 Both parts also carry the offset between the two levels' clocks. A slice's
 registers and the spine register at the other end of a port path share only
-the trunk and the row tap, which is worth 26 to 38 ps of reconvergence credit
-in decoder-35. The 5% OCV on the rest of the tree lets a spine register that
-launches into a slice clock up to about 90 ps later than the slice register
-that captures, and this comes on top of the data delay. The figures below are
-taken from flat timing of decoder-35 at the slow corner, which holds that
-offset as built, and each budget adds 30 ps for a rebuilt tree. That is
-what the skew limit of 120 ps leaves above the 91.3 ps measured across both
-levels.
+the trunk and the row tap, and the 5% OCV on the rest of the tree can put
+the two ends some tens of ps apart, on top of the data delay.
 
-A budget is the decoder-35 figure plus 30 ps, rounded up to 5 ps. It is held
-at 60% of the period (444.42 ps) unless the figure alone already exceeds that.
-A distance is the longest over the six slices from a slice pin to the first
-spine cell past the buffers, as placed in decoder-35.
+The plan gives a slice output at most 40% of the period inside the slice
+and the rest to the top, and the same split serves the inputs. Every
+interface therefore has an input or output delay of 60% of the period
+(444.42 ps), except where the top needs more on the final layout. Only the
+``lmin_`` outputs do: the row merge sits between C0 and C1 by design (see
+`Merge network and the five-cycle loop`_), and that path holds the merge
+logic in seven gates, the channel's wire and the hold buffers that C1 needs
+because it is clocked after the slice's port registers. Their budget is
+515 ps, decoder-35's 484.6 ps plus 30 ps for a rebuilt tree, which leaves
+the slice 203.7 ps for the clock-to-output of its port register and its
+output buffer (about 190 ps).
 
-=========  ==================================  ==========================================  ========  ======  ======  ======
-interface  ports                               spine register at the other end             distance  figure  budget  slice
-=========  ==================================  ==========================================  ========  ======  ======  ======
-``lmin_``  ``lmin_ready`` (in)                 C1's acknowledgement, beside the row        185 um    226.4   260     480.7
-``lmin_``  ``lmin_valid``, ``lmin_data``,      C1 row merge register, beside the row,      210 um    484.6   515     225.7
+Budgets below 60% had been derived for four interfaces from decoder-35
+(``lmin_ready`` 260 ps, ``ctl_`` 395 ps, ``hd_`` inputs 360 ps and outputs
+440 ps). They only moved slack into the slice, which needs far less there,
+and the top's placement moved their figures by more than the 30 ps they
+allowed: the ``hd_`` inputs read 328.5, 430.7, 285.1 and 371.3 ps in
+decoder-35, decoder-42, decoder-43 and decoder-45. They are back at 60%.
+
+The table gives the figures of decoder-46 at the slow corner, the top of
+the layout described in `Floorplan`_ on the slice of the closing run before
+it (slice-43). The distance is from a slice pin to the register at the other
+end, and the slice's part is what the rest of the path took there.
+
+=========  ==================================  ==========================================  ======  ======  ======
+interface  ports                               register at the other end                   figure  budget  slice
+=========  ==================================  ==========================================  ======  ======  ======
+``lmin_``  ``lmin_ready`` (in)                 C1's acknowledgement, beside the row        318.4   444.42  209.8
+``lmin_``  ``lmin_valid``, ``lmin_data``,      C1 row merge register, beside the row,      485.5   515     179.7
            ``lmin_tag`` (out)                  with the merge logic in front of it
-``gmin_``  ``gmin_valid``, ``gmin_data``,      C4 row broadcast register                   375 um    412.0   444.42  296.3
+``gmin_``  ``gmin_valid``, ``gmin_data``,      C4 row broadcast register, beside the row   383.3   444.42  226.0
            ``gmin_tag`` (in)
-``ld_``    ``ld_valid``, ``ld_addr``,          load bus register of the slice              550 um    415.2   444.42  296.3
+``ld_``    ``ld_valid``, ``ld_addr``,          load bus register of the slice              406.5   444.42  224.9
            ``ld_data`` (in)
-``ctl_``   ``ctl_start``, ``ctl_stop`` (in)    sequencer's control register of the slice   195 um    363.7   395     345.7
-``sts_``   ``sts_iter_done``, ``sts_flip``,    sequencer's status register, middle row,    300 um    419.2   444.42  296.3
+``ctl_``   ``ctl_start``, ``ctl_stop`` (in)    sequencer's control register of the slice   323.6   444.42  195.9
+``sts_``   ``sts_iter_done``, ``sts_flip``,    sequencer's status register, middle row,    402.7   444.42  214.3
            ``sts_stop_ack`` (out)              behind the reset gate
-``hd_``    ``hd_req``, ``hd_col`` (in)         readout's request register of the slice     230 um    328.5   360     380.7
-``hd_``    ``hd_valid``, ``hd_data`` (out)     readout's answer register, middle row       440 um    409.1   440     300.7
-``scan_``  ``scan_in`` (in)                    the chain's previous flop, in the top or    235 um    430.6   444.42  296.3
+``hd_``    ``hd_req``, ``hd_col`` (in)         readout's request register of the slice     235.6   444.42  189.7
+``hd_``    ``hd_valid``, ``hd_data`` (out)     readout's answer register, middle row       430.4   444.42  226.9
+``scan_``  ``scan_in`` (in)                    the chain's previous flop, in the top or    356.6   444.42  232.8
                                                another slice
-``scan_``  ``scan_out`` (out)                  the chain's next flop or the top's port     320 um    415.2   444.42  296.3
-=========  ==================================  ==========================================  ========  ======  ======  ======
+``scan_``  ``scan_out`` (out)                  the chain's next flop or the top's port     425.1   444.42  212.7
+=========  ==================================  ==========================================  ======  ======  ======
 
 Every interface runs on ``core_clk`` in func mode. Figures, budgets and the
-slice's share are in ps. The figure is the largest over the interface's pins,
-in the terms of the slice's constraints: on an input, from the late clock at
-the slice's mean register to the first cell inside the slice, and on an
-output, what the required time at the slice's last cell leaves of the period
-after the early clock, less the uncertainty.
+slice's part are in ps. The figure is the largest over the interface's
+pins, in the terms of the slice's constraints: on an input, from the late
+clock at the slice's mean register to the first cell inside the slice, and
+on an output, what the required time at the slice's last cell leaves of the
+period after the early clock, less the uncertainty. The slice's part is the
+period less the uncertainty, the figure and the flat setup slack through
+those pins. Every part is well inside what the budget leaves the slice.
 
-The ``lmin_`` outputs are the one interface above 60%, at 69.5%. The row
-merge sits between C0 and C1 by design (see `Merge network and the five-cycle
-loop`_), and in decoder-35 that path holds about 110 ps of wire, 315 ps of
-merge logic in seven gates and 105 ps of hold buffers. The hold buffers are
-there because C1 is clocked after the slice's port registers. The slice keeps
-225.7 ps for the clock-to-output of its port register and its output buffer,
-which take about 190 ps in slice-42, so the budget tightens the slice by
-70.6 ps against the earlier 60%.
-
-Four of the budgets held at 60% leave less than the full allowance above
-their figures: 13.8 ps on ``scan_in``, 25.2 ps on the ``sts_`` outputs and
-29.2 ps on ``ld_`` and ``scan_out``. ``gmin_`` keeps 32.4 ps. It reaches
-375 um because part of the north and south rows' C4 lanes were placed at the
-middle row, and C4 beside its row would bring the figure down to about
-230 ps. ``ld_valid`` is driven from the load path at the north end, which is
-why it comes from 550 um for the south row. The scan chains are timed at
-``core_clk`` in func mode too, because the scan flops' scan inputs are timed
-whatever ``scan_en`` holds. They carry no data there.
+The ``hd_`` outputs and ``scan_out`` come closest to their budget (14.0 and
+19.3 ps left), since the readout's answer registers sit at the middle row,
+up to 440 um from the north and south rows' pins. The scan chains are timed
+at ``core_clk`` in func mode too, because the scan flops' scan inputs are
+timed whatever ``scan_en`` holds. They carry no data there.
 
 ``rst`` and ``slice_id`` keep 60% of the period. Hold has no outside delay at
-any port, since flat timing at the fast corner reads at least 28.9 ps of
-hold slack through every interface. In the test modes ``test_clk`` runs at
-10 ns and every port keeps 60% of that period. The same paths take well under
-1 ns there, so nothing calls for a budget by interface.
+any port, since flat timing at the fast corner reads hold slack through
+every interface. In the test modes ``test_clk`` runs at 10 ns and every port
+keeps 60% of that period. The same paths take well under 1 ns there, so
+nothing calls for a budget by interface.
 
 
 Hazards and ordering
@@ -671,6 +673,29 @@ The PLL (40 x 40 um) sits against the north edge at x = 50 to 90 um with a
 10 um keep-out ring. Nothing but VDDA and VSSA crosses it, so the north end of
 the spine is squeezed east of x = 100 um.
 
+Most of the spine's logic is placed freely, but three kinds of cells stand
+in placement regions at fixed places:
+
+* The centre lanes of each group of eight lanes (lift registers C2, centre
+  merge and C3) at the group's height in the middle row, with the middle
+  row's own row lanes (C1 and C4) in the same region.
+* The row lanes of the north and south rows at the group's height beside
+  their row, so that the slices' ``lmin_`` outputs and ``gmin_`` inputs
+  cross only the channel. Left free, part of them went to the middle row,
+  and those interfaces took up to 514 and 488 ps outside the slice
+  (decoder-43). A row's lift gate clocks the lift registers at the centre,
+  so it stays out of the row's region: placed beside the row, it drove the
+  centre through a tree of its own and put registers 670 ps after the PLL
+  pin (decoder-45).
+* The registers that take a stream input, in a region 6 um deep under their
+  pins (see Clock tree, power and test).
+
+A lane region is as tall as its group of lanes (28.07 um) and wide enough
+to hold its cells at 35% with 20% to spare. The pins of each stream
+(syndromes north, corrections south) stand within 48 um over the spine's
+middle, with the forwarded clock among them, and the other pins are spread
+over the rest of their edge.
+
 Inside a slice the regfiles stand in four columns: the two check banks
 (6 x 33.6 um = 202 um each) at the far end from the pins, then the
 posteriors (8 x 28 um = 224 um), then the variable store (9 x 28 um =
@@ -715,16 +740,24 @@ the boundary on short register-to-register paths.
 
 The forwarded clocks ``synd_clk`` and ``corr_clk`` each leave through a
 fixed buffer on a leaf of the tree and the port's own buffer, so they reach
-their pins about 75 ps after the registers on that leaf (decoder-37). The
-streams are timed from those pins, which takes that offset from every stream
-input. The registers that capture a stream input (the syndrome input
-register, ``synd_ready`` and the correction output registers, 143 in all)
-are therefore clocked through two extra buffers after the tree is built,
-about 55 ps later than the rest of the core. Their inputs had about 90 ps of
-hold to give, and the correction outputs, which the same registers launch,
-about 80 ps of setup. Feeding the forwarded clock's buffer from higher up the
-tree instead was tried and gained nothing, since the nets up there are far
-from the pins.
+their pins about 75 ps after the registers on that leaf, and the streams,
+which are timed from those pins, lose that much on every input. The
+registers that take a stream input (the syndrome input register, the
+window state behind ``synd_ready`` and the correction port registers, 146
+in all) therefore stand in a region under their pins, and the pins stand
+together over the spine (see Floorplan). The forwarded clock's buffer and
+those registers then hang on the same few leaves, and a stream input's path
+is a pin, a buffer and at most a few gates. That leaves 60 to 100 ps of
+setup on the stream inputs at the slow corner with the registers clocked
+with the rest of the core.
+
+The streams' pins were at first spread along the whole north and south
+edges, ``corr_clk`` 180 um from the spine, and the capture registers stood
+200 to 300 um inside. Their inputs then missed by up to 34 ps, and clocking
+those registers through two extra buffers (about 80 ps) met the pins but
+broke the insertion limit (683.5 ps) and the skew limit (157.9 ps) across
+both levels (decoder-42). Feeding the forwarded clock's buffer from higher
+up the tree gained nothing, since the nets up there were far from the pins.
 
 Slices have M1 and M2 rails with M5 and M6 straps and supply pins on M6. The
 top adds an M7, M8 and M9 mesh from the VDD and VSS bumps, and leaves out the
