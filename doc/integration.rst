@@ -4,8 +4,8 @@ Integration notes
 The controller carries four decoders, one for each group of logical
 patches, and each is the same hardened block, ``qldpc_decoder``. These notes
 give the chip team what it needs to place and connect one. Positions and
-counts are read from the finished layout of run decoder-35 (``final.def``
-and ``final.gds``) unless a table names another source. Coordinates are in
+counts are read from the finished layout of the closing run, decoder-50
+(``final.def`` and ``final.gds``), unless a table names another source. Coordinates are in
 um from the block's south-west corner.
 
 
@@ -37,43 +37,49 @@ Pins
 ----
 
 Every signal pin is an M5 shape of 0.024 x 0.084 um on a die edge, centred
-on an M5 track. The floorplan spreads each edge's pins evenly over every
-fourth track in the netlist's port order, so the bits of a bus run from
-bit 0 in the west to the highest bit in the east. North pins start 2 um east
-of the PLL's keep-out ring, and the pins on both edges end 10 um short of the
-die's east edge.
+on an M5 track. Each stream's pins stand together within 48 um over the
+middle of the spine (x = 195.4 um), in the netlist's port order with the
+forwarded clock among the data bits, because the registers that take the
+stream stand right under them (specification, Floorplan). The other pins
+are spread evenly over every fourth track of the rest of their edge, in the
+netlist's port order, so the bits of a bus run from bit 0 in the west to the
+highest bit in the east. North pins start 2 um east of the PLL's keep-out
+ring, and the pins on both edges end 10 um short of the die's east edge.
 
-North edge, 216 pins, 1.152 to 1.344 um apart:
+North edge, 216 pins, 0.576 to 2.304 um apart:
 
 ==================  ==========================================================  ==================
 interface           pins, west to east                                          x (um)
 ==================  ==========================================================  ==================
-clocks, resets      ``ref_clk``, ``axi_aclk``, ``test_clk``, ``rst_n``,         102.636 to 107.820
+clocks, resets      ``ref_clk``, ``axi_aclk``, ``test_clk``, ``rst_n``,         102.828 to 108.972
                     ``axi_aresetn``
-syndrome stream     ``synd_clk`` (out), ``synd_valid``, ``synd_ready`` (out),   108.972 to 195.564
-                    ``synd_data[0:63]``, ``synd_last``
-AXI write address   ``s_axi_awvalid``, ``s_axi_awready`` (out),                 196.908 to 220.140
+AXI write address   ``s_axi_awvalid``, ``s_axi_awready`` (out),                 110.508 to 138.348
                     ``s_axi_awaddr[0:16]``
-AXI write data      ``s_axi_wvalid``, ``s_axi_wready`` (out),                   221.292 to 269.100
-                    ``s_axi_wdata[0:31]``, ``s_axi_wstrb[0:3]``
-AXI write response  ``s_axi_bvalid`` (out), ``s_axi_bready``,                   270.444 to 274.284
+AXI write data      ``s_axi_wvalid``, ``s_axi_wready`` (out),                   139.884 to 169.260
+                    ``s_axi_wdata[0:17]``
+syndrome stream     ``synd_valid``, ``synd_ready`` (out), ``synd_data[0:30]``,  171.564 to 218.988
+                    ``synd_clk`` (out) at 194.988, ``synd_data[31:63]``,
+                    ``synd_last``
+AXI write data      ``s_axi_wdata[18:31]``, ``s_axi_wstrb[0:3]``                220.908 to 247.020
+AXI write response  ``s_axi_bvalid`` (out), ``s_axi_bready``,                   248.556 to 253.356
                     ``s_axi_bresp[0:1]`` (out)
-AXI read address    ``s_axi_arvalid``, ``s_axi_arready`` (out),                 275.628 to 298.860
+AXI read address    ``s_axi_arvalid``, ``s_axi_arready`` (out),                 254.892 to 282.540
                     ``s_axi_araddr[0:16]``
-AXI read data       ``s_axi_rvalid`` (out), ``s_axi_rready``,                   300.012 to 345.324
+AXI read data       ``s_axi_rvalid`` (out), ``s_axi_rready``,                   284.268 to 338.220
                     ``s_axi_rdata[0:31]`` (out), ``s_axi_rresp[0:1]`` (out)
-test                ``test_mode``, ``scan_en``, ``scan_in[0:24]``               346.476 to 380.076
+test                ``test_mode``, ``scan_en``, ``scan_in[0:24]``               339.756 to 379.884
 ==================  ==========================================================  ==================
 
-South edge, 102 pins, 3.456 to 3.648 um apart:
+South edge, 102 pins, 0.576 to 14.016 um apart:
 
 ==================  ==========================================================  ==================
 interface           pins, west to east                                          x (um)
 ==================  ==========================================================  ==================
-correction stream   ``corr_clk``, ``corr_valid``, ``corr_ready`` (in),          11.772 to 288.252
-                    ``corr_data[0:63]``, ``corr_last``, ``corr_converged``,
-                    ``corr_iterations[0:7]``
-scan                ``scan_out[0:24]``                                          291.708 to 379.068
+scan                ``scan_out[0:12]``                                          16.380 to 170.172
+correction stream   ``corr_valid``, ``corr_ready`` (in), ``corr_data[0:35]``,   171.708 to 219.132
+                    ``corr_clk`` at 195.516, ``corr_data[36:63]``,
+                    ``corr_last``, ``corr_converged``, ``corr_iterations[0:7]``
+scan                ``scan_out[13:24]``                                         233.148 to 374.268
 ==================  ==========================================================  ==================
 
 The tables mark the outputs on the north edge and the inputs on the south
@@ -92,24 +98,25 @@ each with a single bump point on the PLL's M9 pin.
 =========  =====  ===========================================================
 net        layer  bump points (um)
 =========  =====  ===========================================================
-``VDD``    M9     16 stripes, 1.6 wide, centres x = 9.28 + 25 k (k = 0 to 15),
+``VDD``    M9     31 stripes, 1.6 wide, centres x = 9.28 + 12.5 k (k = 0 to 30),
                   y = 1.071 to 918.549
-``VSS``    M9     16 stripes, 1.6 wide, centres x = 6.08 + 25 k, same height
+``VSS``    M9     31 stripes, 1.6 wide, centres x = 6.08 + 12.5 k, same height
 ``VDDA``   M9     one stripe, x = 55.016 to 57.016, y = 878.540 to 918.540
 ``VSSA``   M9     one stripe, x = 65.016 to 67.016, y = 878.540 to 918.540
 =========  =====  ===========================================================
 
-The four core stripes that would cross the PLL (``VDD`` at x = 59.28 and
-84.28, ``VSS`` at 56.08 and 81.08) stop at y = 876.540, 2 um below it. The
-mesh pitch is 25 um on M8 and M9 (``flow/scripts/pdn_decoder.tcl``). Run
-decoder-36 halves it to 12.5 um, which would double the stripes, but it is
-not signed off. The sign-off configuration names no power sources, so which
-stripes carry bumps is left to the chip team.
+The six core stripes that would cross the PLL (``VDD`` at x = 59.28, 71.78
+and 84.28, ``VSS`` at 56.08, 68.58 and 81.08) stop at y = 876.540, 2 um
+below it. The mesh pitch is 12.5 um on M8 and M9, and M7 stands in pairs
+over the slices' supply pins (``flow/scripts/pdn_decoder.tcl``). Sign-off's
+drop analysis feeds the core rails over every M9 stripe, so which stripes
+carry bumps is left to the chip team; with the bumps 50 um apart on a rail,
+their own share of the drop is the chip's.
 
 The PLL draws 3 mW (the top's sign-off limits). The static drop is shared as
 3% on each core rail (1% in a slice, 2% at the top) and 2% on ``VDDA`` and
-``VSSA`` (specification, Clock tree, power and test). The top's share on the
-core rails is not signed off at decoder-35.
+``VSSA`` (specification, Clock tree, power and test). The figures of the
+closing run are in the README.
 
 Nothing but ``VDDA`` and ``VSSA`` may cross the PLL (x = 50.016 to 90.016,
 y = 878.540 to 918.540), and the chip's routing and grid must keep off it as
@@ -223,20 +230,30 @@ Integration must provide:
 Hand-off views
 --------------
 
-======================  =========================================================
-view                    state at decoder-35
-======================  =========================================================
-GDS                     ``build/decoder/layout/final.gds``, slices merged, with
-                        ``core_pll`` and the memories as empty cells
-DEF                     ``build/decoder/layout/final.def``
-netlist and SPEF        ``6_final.v`` and ``6_final.spef`` in
-                        ``build/decoder/layout/work/results/asap7/decoder/base``
-SDC                     ``constraints/decoder.sdc``, one file for the func, shift
-                        and capture modes
-PLL views               ``views/core_pll.lef`` and one Liberty file for each corner
-LEF abstract and        not written yet, since the flow writes these views only
-Liberty of the block    for the slice
-======================  =========================================================
+``make views`` writes the hand-off views of both finished levels into
+``build/views/``, and ``make signoff`` runs it last. None of them is
+committed. Each timing view and each SPEF is written in a session of its own
+with one corner loaded, and the Liberty views from an SDC without
+``set_driving_cell``, so that no arc carries the clock port's driver.
+
+======================================  =============================================
+file (``build/views/``)                 contents
+======================================  =============================================
+``qldpc_decoder.gds``                   the block with the six slices merged, and
+                                        ``core_pll`` and the memories as empty cells
+``qldpc_slice.gds``                     the slice alone
+``qldpc_decoder.lef``,                  abstracts: pins, obstructions, supply pins
+``qldpc_slice.lef``                     on their layers and the PLL's cut-out
+``qldpc_decoder_CORNER.lib``,           timing views at the slow, typical and fast
+``qldpc_slice_CORNER.lib``              corners
+``qldpc_decoder.v``, ``qldpc_slice.v``  final netlists
+``qldpc_decoder_CORNER.spef``,          parasitics at each corner
+``qldpc_slice_CORNER.spef``
+``qldpc_decoder_MODE.sdc``,             constraints of the func, shift and capture
+``qldpc_slice_MODE.sdc``                modes
+======================================  =============================================
+
+The PLL's own views are committed in ``views/`` (Core PLL).
 
 
 Port budgets
@@ -244,59 +261,39 @@ Port budgets
 
 Every slice port is registered on both sides of the boundary, and the slice
 is closed alone against an input or output delay on each interface, counted
-from the mean clock arrival at its registers. The delays are derived in the
-specification (QLDPC syndrome decoder specification, Slice port budgets).
-slice-42 was closed with 444.42 ps (60% of the period) at every port, and the
-budgets below hold from its next closure. Only the ``lmin_`` outputs ask
-more of the slice than slice-42 was closed to.
+from the mean clock arrival at its registers. Every interface has 60% of the
+period (444.42 ps) but the ``lmin_`` outputs, which have 515 ps because the
+row merge sits in front of the register at the other end (QLDPC syndrome
+decoder specification, Slice port budgets). In the shift and capture modes
+every port keeps 60% of the 10 ns ``test_clk`` period, and hold has no
+outside delay at any port.
 
-Flat timing of slice-42 in decoder-35 measures each interface at the slice's
-pins. The figure is the delay that the top takes there, in the same terms as
-the budget, and the slacks are the worst through the interface's pins (setup
-at the slow corner, hold at the fast one). Clock is ``core_clk`` in func
-mode. In the shift and capture modes every port keeps 60% of the 10 ns
-``test_clk`` period.
+Flat timing of the closing run (decoder-50 on slice-47) measures each
+interface at the slice's pins. The figure is the delay that the top takes
+there, in the same terms as the budget, and the slacks are the worst
+through the interface's pins (setup at the slow corner, hold at the fast
+one). Clock is ``core_clk`` in func mode.
 
 =========  =====  ======  ===========  ===========  =====  =====
 interface  dir    budget  figure slow  figure fast  setup  hold
 =========  =====  ======  ===========  ===========  =====  =====
-``lmin_``  in     260     226.4        115.9        288.0  87.0
-``lmin_``  out    515     484.6        279.0        17.9   28.9
-``gmin_``  in     444.42  412.0        270.4        98.1   85.6
-``ld_``    in     444.42  415.2        231.3        135.4  67.6
-``ctl_``   in     395     363.7        186.4        150.2  77.1
-``sts_``   out    444.42  419.2        211.9        87.7   30.0
-``hd_``    in     360     328.5        149.9        198.2  57.3
-``hd_``    out    440     409.1        215.2        102.0  29.4
-``scan_``  in     444.42  430.6        222.3        91.1   71.0
-``scan_``  out    444.42  415.2        308.8        64.9   40.9
+``lmin_``  in     444.42  254.7        134.4        266.2  79.2
+``lmin_``  out    515     476.7        294.3        50.9   10.1
+``gmin_``  in     444.42  423.2        248.3        97.9   63.5
+``ld_``    in     444.42  439.1        215.1        55.9   63.4
+``ctl_``   in     444.42  276.4        148.2        230.8  77.6
+``sts_``   out    444.42  431.4        240.1        77.5   16.6
+``hd_``    in     444.42  254.3        125.5        268.6  61.5
+``hd_``    out    444.42  **454.7**    258.2        54.0   16.8
+``scan_``  in     444.42  421.9        234.3        108.6  64.9
+``scan_``  out    444.42  431.7        271.5        55.2   66.9
 =========  =====  ======  ===========  ===========  =====  =====
 
-All figures are in ps. ``rst`` and ``slice_id`` keep 60%, and hold has no
-outside delay at any port.
-
-Under these budgets the finished slice-42 reads +23.5 ps of setup in func
-mode at the slow corner, on ``lmin_data[496]``, with the timer and parasitics
-that sign-off uses (+37.3 ps at 60% everywhere, on ``gmin_data[943]``). The
-layout tool's own timer reads the same path 25 ps lower, at -1.5 ps. Hold and
-the test modes do not change.
-
-=========  =====  ============  ==========  =====
-interface  dir    setup at 60%  setup, new  hold
-=========  =====  ============  ==========  =====
-``lmin_``  in     98.4          282.8       20.0
-``lmin_``  out    94.1          23.5        42.5
-``gmin_``  in     37.3          37.3        13.1
-``ld_``    in     56.6          56.6        10.5
-``ctl_``   in     91.8          141.2       11.0
-``sts_``   out    116.3         116.3       57.7
-``hd_``    in     79.3          163.7       11.6
-``hd_``    out    102.2         106.6       53.3
-``scan_``  in     42.6          42.6        18.2
-``scan_``  out    104.8         104.8       44.5
-=========  =====  ============  ==========  =====
-
-Setup is at the slow corner and hold at the fast one, in ps, on slice-42 alone.
+All figures are in ps. ``rst`` and ``slice_id`` keep 60%. The ``hd_``
+outputs exceed their budget by 10.3 ps at the slow corner, although every
+path through them meets setup by 54.0 ps: the readout's answer registers
+stand at the middle row, up to 440 um from the outer rows' pins. This is
+listed as open in the README.
 
 
 Flat timing
@@ -313,9 +310,7 @@ at the slow and fast corners, and judges what neither level can:
   levels' clock trees, their OCV and the reconvergence credit of the trunk
   and row taps they share. The top alone sees the slice's registers through
   the view's arcs, the slice alone sees a budget.
-* Hold inside a slice with the top's tree in front of its clock pin. The
-  worst hold path of the fast corner lies inside ``u_slice4`` (8.3 ps flat,
-  8.0 ps on the slice alone).
+* Hold inside a slice with the top's tree in front of its clock pin.
 * Scan chains from one slice to another and through top flops, which the
   slice alone meets only as ports.
 * Insertion delay from the PLL pin (``u_pll/clk_out``) and skew over every
@@ -325,3 +320,29 @@ at the slow and fast corners, and judges what neither level can:
   block's pins comes from the whole tree.
 * Whether each interface's figure at the slice's pins fits its budget, which
   sign-off does not compare between the levels.
+
+Flat timing of the closing run (decoder-50 on slice-47), with the flow's
+parasitics of both levels, read:
+
+==========================  ==============  ==============  =========================================
+figure (ps)                 slow            fast            worst path or pin
+==========================  ==============  ==============  =========================================
+setup, func                 +27.8           +186.0          inside ``u_slice5`` (slow); ``synd_valid``
+                                                            to ``synd_ready`` (fast)
+hold, func                  +21.3           +4.2            ``beat_valid`` to a scan input (slow);
+                                                            ``scan_in[16]`` into a row lane (fast)
+setup, shift and capture    +7,287.5        +7,502.0        the AXI chain's last flop to
+                                                            ``scan_out[24]``
+hold, shift and capture     +21.3           +4.1            as in func mode
+syndrome stream in, out     +51.2, +154.6   +50.2, +54.9    setup at slow, hold at fast:
+                                                            ``synd_last`` to ``synd_ready``, then
+                                                            ``synd_data[14]`` and ``synd_ready``
+correction stream in, out   +103.0, +115.1  +70.2, +65.0    ``corr_ready`` into the port registers,
+                                                            ``corr_data`` and ``corr_iterations``
+insertion from the PLL pin  **656.2**       446.3           a middle-row lane register of the top
+skew                        97.8            80.6            over 133,772 registers
+==========================  ==============  ==============  =========================================
+
+The stream rows give setup at the slow corner and hold at the fast one.
+Insertion misses the specification's 640 ps at the slow corner, which is
+listed as open in the README.
