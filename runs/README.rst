@@ -66,6 +66,10 @@ slice-40       slice    routed                 25.4 (7.2)        0 (0)          
 slice-41       slice    routed                 -- (--)           -- (--)              --     --        --         --
 slice-42       slice    routed                 30.6 (-30.2)      0 (-32)              6.3    110,447   86,147     22,210 (62%)
 slice-43       slice    routed                 23.8 (-66.6)      0 (-570)             9.4    --        85,152     22,136 (62%)
+slice-44       slice    routed                 27.0 (18.9)       0 (0)                9.4    --        83,203     22,029 (62%)
+slice-45       slice    routed                 -- (--)           -- (--)              --     --        --         --
+slice-46       slice    routed, ECO            16.5 (-408.0)     0 (-709)             10.0   --        85,103     22,140 (62%)
+slice-47       slice    routed, ECO            16.5 (-408.0)     0 (-709)             10.0   --        85,103     22,140 (62%)
 decoder-1      decoder  power grid failed      --                --                   --     --        --         --
 decoder-2      decoder  placed                 -298.0 (-289.8)   -231,626 (-152,919)  56.2   256       123,201    --
 decoder-3      decoder  placed                 -261.5 (-257.7)   -84,670 (-68,473)    60.3   256       122,368    220,173 (65%)
@@ -107,6 +111,15 @@ decoder-38     decoder  routed, ECO            -64.3 (-155.3)    -608 (-947)    
 decoder-39     decoder  routed, ECO            -64.3 (-155.3)    -608 (-947)          10.0   --        123,055    236,187 (66%)
 decoder-40     decoder  routed, ECO            -63.4 (-257.5)    -715 (-3,854)        3.4    --        125,361    236,355 (66%)
 decoder-41     decoder  routed, ECO            -45.0 (-89.5)     -580 (-1,382)        4.8    --        124,621    236,439 (66%)
+decoder-43     decoder  routed, ECO            -98.5 (-318.2)    -99 (-14,294)        10.0   --        124,588    236,526 (66%)
+decoder-44     decoder  routed, -204.5 ps      -241.7 (-287.3)   -242 (-4,436)        9.6    --        126,809    237,288 (67%)
+decoder-45     decoder  routed, ECO            8.4 (-155.7)      0 (-8,201)           10.0   --        130,820    237,309 (67%)
+decoder-46     decoder  routed, ECO            1.5 (-162.4)      0 (-650)             10.0   --        129,643    237,125 (67%)
+decoder-47     decoder  routed, 286 errors     4.0 (-175.3)      0 (-1,361)           5.3    --        126,392    236,847 (66%)
+decoder-48     decoder  routed, ECO            20.5 (-258.1)     0 (-9,897)           9.8    --        126,423    236,653 (66%)
+decoder-49     decoder  clock tree             7.0 (--)          0 (--)               9.9    --        --         --
+decoder-50     decoder  routed, ECO            20.5 (-258.1)     0 (-9,897)           9.8    --        126,423    236,653 (66%)
+decoder-51     decoder  routed, ECO            20.5 (-200.0)     0 (-8,419)           9.8    --        124,351    236,565 (66%)
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -260,7 +273,35 @@ decoder-39   streams timed from the pins in every mode; +42.6 ps after the
 decoder-40   BUFx4 chain, uncertainty on the forwarded clocks; the shift
              pass padded 2,361 endpoints, -65.6 ps (``decoder-37.rst``)
 decoder-41   the shift pass repairs only real misses; +42.2 ps, the
-             closing state (``decoder-37.rst``)
+             closing state of decoder-42 (``decoder-37.rst``)
+slice-44     every budget at 60% but the ``lmin_`` outputs; 9 pins over the
+             slew limit in sign-off (``decoder-43.rst``)
+slice-45     slew and load repair with 20% margin; hold missed by 1.8 ps on
+             three ``ld_data`` inputs in sign-off (``decoder-43.rst``)
+slice-46     timing ECO on the routed slice; sign-off's timing checks pass
+             (``decoder-43.rst``)
+decoder-43   stream pins over the spine, stream registers in regions under
+             them, no delayed capture registers (``decoder-43.rst``)
+decoder-44   row lanes of the outer rows beside their row; ``synd_ready``
+             -204.5 ps after the route (``decoder-43.rst``)
+decoder-45   the window state under the syndrome pins; insertion 671.5 ps
+             from the lift gates in the row regions (``decoder-43.rst``)
+decoder-46   lift gates out of the row regions; every budget met, insertion
+             652.5 ps (``decoder-43.rst``)
+decoder-47   the middle row's lanes in the centre's region; 286 violations
+             after the detailed route, dropped (``decoder-43.rst``)
+decoder-48   decoder-46's state on slice-46; insertion 656.2 ps, ``hd_``
+             outputs 454.7 ps (``decoder-43.rst``)
+decoder-49   the rows' lift gates in the centre regions; the tree's latency
+             rose from 604.0 to 638.8 ps, stopped (``decoder-43.rst``)
+slice-47     the closing run's slice, from a clean checkout of commit
+             20f40aa; the same layout as slice-46, ``SIGNOFF PASS``
+             (``decoder-43.rst``)
+decoder-50   the closing run's top on slice-47; the same layout as
+             decoder-48 (``decoder-43.rst``)
+decoder-51   decoder-50 with the top's clock routed on M5 to M7; insertion
+             651.6 ps, every budget met; made beside the closing run and not
+             committed (``decoder-43.rst``)
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the

@@ -133,3 +133,28 @@ specification's 640 ps and 120 ps at the slow corner (456.1 ps and 113.3 ps
 at the fast one). Two of the slice's budgets, derived from decoder-35, are
 exceeded at the boundary by the closing layout, with +233.1 ps and +107.5 ps
 of setup left on those paths. All three stand in the pending list.
+
+Closing build (decoder-50)
+--------------------------
+
+``make own-checks`` on the closing build of commit 20f40aa read, at the
+slow corner in func mode:
+
+.. code-block:: text
+
+    setup slack, func slow                        27.8 ps      >= 0  PASS
+    hold slack, func slow                         21.3 ps      >= 0  PASS
+    insertion delay, func slow                   656.2 ps    <= 640  FAIL
+    clock skew, func slow                         97.8 ps    <= 120  PASS
+    synd_clk input setup, func slow               51.2 ps      >= 0  PASS
+    corr_clk input setup, func slow              103.0 ps      >= 0  PASS
+    lmin output budget, func slow                476.7 ps    <= 515  PASS
+    hd output budget, func slow                  454.7 ps <= 444.42  FAIL
+    hold slack, func fast                          4.2 ps      >= 0  PASS
+
+Every path meets setup and hold in every mode and corner, and no register
+is clocked apart any more, so skew is back within its limit. Insertion
+misses the specification's 640 ps at the slow corner by 16.2 ps (446.3 ps at
+the fast corner), and the ``hd_`` outputs take 10.3 ps more than the slice's
+budget at the boundary. Both stand in the pending list, and
+``runs/decoder-43.rst`` gives the attempts behind them.
