@@ -193,12 +193,12 @@ Test mode and scan
 ``test_mode`` is static. At 1 the core runs on ``test_clk`` through the core
 test clock mux and the PLL is bypassed, and ``scan_en`` selects shift. The
 two test clocks stay asynchronous to each other. The chain lengths below are
-from the own scan shift check on the finished decoder-35.
+from the own scan shift check on the finished decoder-50.
 
 ==========  ======  ==================  ==========================================
 chains      count   shift clock         flops in a chain
 ==========  ======  ==================  ==========================================
-0 to 23     24      ``test_clk``        5,572 to 5,575, each through four slice
+0 to 23     24      ``test_clk``        5,571 to 5,575, each through four slice
                                         chains
 24          1       ``axi_aclk``        1,142
 ==========  ======  ==================  ==========================================
