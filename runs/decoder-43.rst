@@ -233,3 +233,14 @@ slice at the top            61.8 mW         62.3 mW
 decoder-42 passed port skew only with the delayed registers listed as
 clocked apart on purpose. The equivalence proof of both finished netlists
 and the four-state reset check passed.
+
+After the record runs, ``signoff run --release`` ran on the same build at
+each level, with the pending list of this commit:
+
+.. code-block:: text
+
+    SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS decoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The command's release bars do not judge the project's own checks, so release
+1.0 is not declared while insertion and the ``hd_`` budget stay open.
