@@ -75,7 +75,7 @@ set port_budgets {
   ctl   input   444.42  {ctl_start ctl_stop}
   sts   output  444.42  {sts_iter_done sts_flip sts_stop_ack}
   hd    input   444.42  {hd_req hd_col[*]}
-  hd    output  444.42  {hd_valid hd_data[*]}
+  hd    output  480     {hd_valid hd_data[*]}
   scan  input   444.42  {scan_in[*]}
   scan  output  444.42  {scan_out[*]}
 }

@@ -402,14 +402,24 @@ the two ends some tens of ps apart, on top of the data delay.
 The plan gives a slice output at most 40% of the period inside the slice
 and the rest to the top, and the same split serves the inputs. Every
 interface therefore has an input or output delay of 60% of the period
-(444.42 ps), except where the top needs more on the final layout. Only the
-``lmin_`` outputs do: the row merge sits between C0 and C1 by design (see
-`Merge network and the five-cycle loop`_), and that path holds the merge
-logic in seven gates, the channel's wire and the hold buffers that C1 needs
-because it is clocked after the slice's port registers. Their budget is
-515 ps, decoder-35's 484.6 ps plus 30 ps for a rebuilt tree, which leaves
-the slice 203.7 ps for the clock-to-output of its port register and its
-output buffer (about 190 ps).
+(444.42 ps), except where the top needs more on the final layout. Two
+interfaces do. On the ``lmin_`` outputs the row merge sits between C0 and
+C1 by design (see `Merge network and the five-cycle loop`_), and that path
+holds the merge logic in seven gates, the channel's wire and the hold
+buffers that C1 needs because it is clocked after the slice's port
+registers. Their budget is 515 ps, decoder-35's 484.6 ps plus 30 ps for a
+rebuilt tree, which leaves the slice 203.7 ps for the clock-to-output of
+its port register and its output buffer (about 190 ps).
+
+The ``hd_`` outputs go to the readout's answer registers, which stand at the
+middle row because the readout visits the slices in turn and forms each
+correction beat in one place. An outer row's ``hd_data`` therefore crosses
+up to 440 um of spine, and its figure at the boundary moved with every
+rebuilt top: 381.2 to 463.6 ps over decoder-42 to decoder-51, and 454.7 ps
+on decoder-50, over the 60% budget. The slice's side of these ports is a
+port register and its output buffer, which took 226.9 ps on decoder-46.
+Their budget is 480 ps, which covers the worst figure seen with 16 ps to
+spare and leaves the slice 260.7 ps.
 
 Budgets below 60% had been derived for four interfaces from decoder-35
 (``lmin_ready`` 260 ps, ``ctl_`` 395 ps, ``hd_`` inputs 360 ps and outputs
@@ -437,7 +447,7 @@ interface  ports                               register at the other end        
 ``sts_``   ``sts_iter_done``, ``sts_flip``,    sequencer's status register, middle row,    402.7   444.42  214.3
            ``sts_stop_ack`` (out)              behind the reset gate
 ``hd_``    ``hd_req``, ``hd_col`` (in)         readout's request register of the slice     235.6   444.42  189.7
-``hd_``    ``hd_valid``, ``hd_data`` (out)     readout's answer register, middle row       430.4   444.42  226.9
+``hd_``    ``hd_valid``, ``hd_data`` (out)     readout's answer register, middle row       430.4   480     226.9
 ``scan_``  ``scan_in`` (in)                    the chain's previous flop, in the top or    356.6   444.42  232.8
                                                another slice
 ``scan_``  ``scan_out`` (out)                  the chain's next flop or the top's port     425.1   444.42  212.7

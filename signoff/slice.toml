@@ -66,6 +66,12 @@ input_pct = [0.0, 60.0]
 output_ns = [0.0, 0.515]
 
 [[timing.port]]
+name = "hd_*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
 name = "*"
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
