@@ -70,6 +70,7 @@ slice-44       slice    routed                 27.0 (18.9)       0 (0)          
 slice-45       slice    routed                 -- (--)           -- (--)              --     --        --         --
 slice-46       slice    routed, ECO            16.5 (-408.0)     0 (-709)             10.0   --        85,103     22,140 (62%)
 slice-47       slice    routed, ECO            16.5 (-408.0)     0 (-709)             10.0   --        85,103     22,140 (62%)
+slice-48       slice    routed, ECO            25.2 (0.3)        0 (0)                10.0   --        83,895     22,071 (62%)
 decoder-1      decoder  power grid failed      --                --                   --     --        --         --
 decoder-2      decoder  placed                 -298.0 (-289.8)   -231,626 (-152,919)  56.2   256       123,201    --
 decoder-3      decoder  placed                 -261.5 (-257.7)   -84,670 (-68,473)    60.3   256       122,368    220,173 (65%)
@@ -120,6 +121,10 @@ decoder-48     decoder  routed, ECO            20.5 (-258.1)     0 (-9,897)     
 decoder-49     decoder  clock tree             7.0 (--)          0 (--)               9.9    --        --         --
 decoder-50     decoder  routed, ECO            20.5 (-258.1)     0 (-9,897)           9.8    --        126,423    236,653 (66%)
 decoder-51     decoder  routed, ECO            20.5 (-200.0)     0 (-8,419)           9.8    --        124,351    236,565 (66%)
+decoder-52     decoder  routed, ECO            15.0 (-879.4)     0 (-14,645)          9.6    --        128,177    237,268 (67%)
+decoder-53     decoder  routed, ECO            15.0 (-100.4)     0 (-310)             9.6    --        126,303    237,149 (67%)
+decoder-54     decoder  global route           15.0 (-879.4)     0 (-14,645)          9.6    --        128,177    237,268 (67%)
+decoder-55     decoder  global route           15.0 (-879.4)     0 (-14,645)          9.6    --        128,177    237,268 (67%)
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -302,6 +307,15 @@ decoder-50   the closing run's top on slice-47; the same layout as
 decoder-51   decoder-50 with the top's clock routed on M5 to M7; insertion
              651.6 ps, every budget met; made beside the closing run and not
              committed (``decoder-43.rst``)
+slice-48     the ``hd_`` outputs at 480 ps (``decoder-52.rst``)
+decoder-52   the test clock mux in SLVT, on slice-48; insertion 648.3 ps,
+             ``scan_`` outputs 450.7 ps (``decoder-52.rst``)
+decoder-53   decoder-52 with the tree's nets at double width on M5 to M7;
+             insertion 668.0 ps, not committed (``decoder-52.rst``)
+decoder-54   decoder-52 with the layout tool's tree repair; no change,
+             stopped (``decoder-52.rst``)
+decoder-55   decoder-52 with a skew limit for the tree builder; no change,
+             stopped (``decoder-52.rst``)
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the
