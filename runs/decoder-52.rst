@@ -77,8 +77,11 @@ decoder-54 ran the layout tool's own tree repair with a skew limit of
 took back its one round, which made hold worse, so the tree stayed as in
 decoder-52. decoder-55 gave the tree builder the same limit, and it found
 the tree balanced, with nothing to gain by skew on purpose. Both built
-decoder-52's tree exactly and were stopped in the detailed route. Neither
-is committed; the tool's log lines are in ``tools/logs``.
+decoder-52's tree exactly and were stopped in the detailed route. The
+same repair run on decoder-52's routed database, with extraction, evened
+the tree by delaying its earlier branches: flat insertion rose to 708.0 ps
+and setup and hold failed (-11.9 and -30.2 ps). None of these is
+committed; the tool's log lines are in ``tools/logs``.
 
 Results
 -------
