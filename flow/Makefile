@@ -304,7 +304,8 @@ $(DECODER_GRT_DONE): $(DECODER_CTS_DONE) $(if $(wildcard $(DECODER_RESULTS)/5_1_
 
 # The timing ECO works on the routed database before the fill, and the
 # database as routed is kept beside it. Its passes repair the func mode, then
-# the hold of the shift mode, then the func mode again.
+# the hold of the shift mode, then the func mode again, and last the hold of
+# the scan inputs.
 # Hold keeps the tree step's 10 ps of margin in func mode. The shift pass
 # repairs only real misses: with any margin the repair also pads every
 # endpoint that meets hold narrowly, and on decoder-40 it put 2,361 hold
@@ -317,6 +318,12 @@ $(DECODER_GRT_DONE): $(DECODER_CTS_DONE) $(if $(wildcard $(DECODER_RESULTS)/5_1_
 ECO_SETUP_MARGIN ?= 40
 ECO_HOLD_MARGIN ?= 10
 ECO_SHIFT_HOLD_MARGIN ?= -0.1
+# A last shift-mode pass repairs the scan inputs' hold against a reference
+# 30 ps earlier than the top's own, as flat timing reads it
+# (flow/scripts/eco_scan_hold.sdc). On decoder-52's routed database it put
+# 4 buffers on three scan inputs.
+ECO_SCAN_HOLD_MARGIN ?= 30
+ECO_SCAN_SDC = $(FLOW_DIR)/scripts/eco_scan_hold.sdc
 DECODER_ECO = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_DIR=$(FLOW_DIR) ECO_SDC=$(DECODER_SDC) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -324,9 +331,9 @@ DECODER_ECO = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DI
   MACRO_LIBS_FAST="$(SLICE_VIEWS)/qldpc_slice_fast.lib $(PLL_FAST_LIB)" \
   DONT_USE_CELLS="$(DONT_USE)" OMP_NUM_THREADS=$(PNR_THREADS)
 
-DECODER_ROUTE_INPUTS = $(ROUTE_ECO_TCL_decoder)
+DECODER_ROUTE_INPUTS = $(ROUTE_ECO_TCL_decoder) $(ECO_SCAN_SDC)
 DECODER_FINAL_INPUTS = $(SLICE_GDS)
-DECODER_ROUTE_KEY := $(call layout_key,$(DECODER_ROUTE_INPUTS),route $(DECODER_GRT_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN))
+DECODER_ROUTE_KEY := $(call layout_key,$(DECODER_ROUTE_INPUTS),route $(DECODER_GRT_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SCAN_HOLD_MARGIN))
 DECODER_FINAL_KEY := $(call layout_key,$(DECODER_FINAL_INPUTS),final $(DECODER_ROUTE_KEY))
 DECODER_ROUTED = $(DECODER_KEYS)/route.$(DECODER_ROUTE_KEY)
 DECODER_FINISHED = $(DECODER_KEYS)/final.$(DECODER_FINAL_KEY)
@@ -338,6 +345,9 @@ $(DECODER_ROUTED): $(DECODER_GRT_DONE) $(if $(wildcard $(DECODER_RESULTS)/5_rout
 	$(DECODER_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_func.log
 	$(DECODER_ECO) ECO_MODE=shift ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_shift.log
 	$(DECODER_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_func2.log
+	$(DECODER_ECO) ECO_MODE=shift ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) ECO_SDC=$(ECO_SCAN_SDC) \
+	  ECO_BASE_SDC=$(DECODER_SDC) ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) \
+	  $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_scan.log
 	$(DECODER_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(DECODER_REPORT) STAGE=route $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee route_report.log
 	sha256sum $(DECODER_ROUTE_INPUTS) > $@
