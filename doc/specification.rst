@@ -750,6 +750,19 @@ levels; the slice tree gets 250 ps and 60 ps of that. The top's row taps are
 balanced to the slice's port-register latency, since the merge buses cross
 the boundary on short register-to-register paths.
 
+As built, the trunk is a chain of ``BUFx12f`` buffers 90 to 145 um apart,
+mostly on M7, and each stage takes about 25 ps in the buffer and 13 to
+23 ps in the wire. It reaches the slices' ``clk`` pins 345 to 372 ps after
+the PLL pin at the slow corner, the south row last, and the slice's own
+tree adds 190 to 230 ps. The test clock mux is an AO22 that the RTL
+instantiates in RVT, and the layout moves it to SLVT before the tree is
+built, which takes 13 ps off every register's insertion. The tree builder balances the spine's registers
+against the slices' registers through the slices' timing views, and pads
+the gated branches of the merge network with chains of small buffers, which
+it balances only coarsely. The latest registers of both levels are
+therefore centre lanes of the spine, some 40 to 50 ps after the latest
+slice register.
+
 The forwarded clocks ``synd_clk`` and ``corr_clk`` each leave through a
 fixed buffer on a leaf of the tree and the port's own buffer, so they reach
 their pins about 75 ps after the registers on that leaf, and the streams,
