@@ -71,6 +71,7 @@ slice-45       slice    routed                 -- (--)           -- (--)        
 slice-46       slice    routed, ECO            16.5 (-408.0)     0 (-709)             10.0   --        85,103     22,140 (62%)
 slice-47       slice    routed, ECO            16.5 (-408.0)     0 (-709)             10.0   --        85,103     22,140 (62%)
 slice-48       slice    routed, ECO            25.2 (0.3)        0 (0)                10.0   --        83,895     22,071 (62%)
+slice-49       slice    routed, ECO            25.2 (0.3)        0 (0)                10.0   --        83,895     22,071 (62%)
 decoder-1      decoder  power grid failed      --                --                   --     --        --         --
 decoder-2      decoder  placed                 -298.0 (-289.8)   -231,626 (-152,919)  56.2   256       123,201    --
 decoder-3      decoder  placed                 -261.5 (-257.7)   -84,670 (-68,473)    60.3   256       122,368    220,173 (65%)
@@ -125,6 +126,9 @@ decoder-52     decoder  routed, ECO            15.0 (-879.4)     0 (-14,645)    
 decoder-53     decoder  routed, ECO            15.0 (-100.4)     0 (-310)             9.6    --        126,303    237,149 (67%)
 decoder-54     decoder  global route           15.0 (-879.4)     0 (-14,645)          9.6    --        128,177    237,268 (67%)
 decoder-55     decoder  global route           15.0 (-879.4)     0 (-14,645)          9.6    --        128,177    237,268 (67%)
+decoder-56     decoder  routed, ECO            15.0 (-879.4)     0 (-14,645)          9.6    --        128,177    237,268 (67%)
+decoder-57     decoder  routed, ECO            15.0 (-879.4)     0 (-14,645)          9.6    --        128,177    237,268 (67%)
+decoder-58     decoder  routed, 8 errors       27.6 (-190.9)     0 (-5,896)           10.0   --        128,382    --
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -316,6 +320,17 @@ decoder-54   decoder-52 with the layout tool's tree repair; no change,
              stopped (``decoder-52.rst``)
 decoder-55   decoder-52 with a skew limit for the tree builder; no change,
              stopped (``decoder-52.rst``)
+slice-49     the closing run's slice, from a clean checkout of commit
+             4376f87; the same layout as slice-48, ``SIGNOFF PASS``
+             (``decoder-52.rst``)
+decoder-56   the closing run's top; the same layout as decoder-52, flat
+             hold -0.2 ps on a scan input in the test modes, sign-off
+             stopped (``decoder-52.rst``)
+decoder-57   decoder-56 with the scan input pass of the ECO (commit
+             327e78c); sign-off fails port skew only, 41.9 ps against
+             37.0 ps (``decoder-52.rst``)
+decoder-58   decoder-57 with the SLVT mux taken back; 8 violations after the
+             detailed route, stopped (``decoder-52.rst``)
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the

@@ -108,8 +108,7 @@ flat hold, fast                 +4.1          +0.8          +7.5
 ==============================  ============  ============  ============
 
 decoder-50's column is CI's repeat of it on this machine, whose fast-corner
-figures were not read again; those are the closing run's. decoder-52 is
-the state of commit 4376f87, which the next closing run rebuilt.
+figures were not read again; those are the closing run's.
 
 With decoder-52 the limit has had eight attempts: the five of
 ``decoder-43.rst``, the SLVT mux (648.3 ps), the wide trunk (668.0 ps)
@@ -117,3 +116,72 @@ and the skew bounds (no change). What is left is the top's own spread of
 some 90 ps behind its gates, against about 65 ps within each slice. The
 next step is a tree built by hand for the spine, with the gated branches
 of the centre and the middle row fed from taps of their own.
+
+Closing run (slice-49, decoder-56, decoder-57)
+----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+4376f87 in an empty build folder. slice-49 repeated slice-48 and gave
+``SIGNOFF PASS`` (28 passed) with +39.5 ps of setup and +9.5 ps of hold, and
+decoder-56 repeated decoder-52 to the finished layout. The project's flat
+timing, run on decoder-56 beside its sign-off, then read a hold miss in the
+test modes:
+
+.. code-block:: text
+
+    hold shift fast: -0.23 scan_in[22] u_spine.u_syndrome.beat_data[45]$_DFF_P_/SI
+    hold capture fast: -0.23 scan_in[22] u_spine.u_syndrome.beat_data[45]$_DFF_P_/SI
+
+A scan input's delay counts from the mean clock arrival, which over both
+levels' registers lies about 30 ps earlier than over the spine's alone
+(572.5 against 604.4 ps at the slow corner), so the top alone met this path
+with about 14 ps. The top's timing ECO now ends with a shift-mode pass that
+repairs the scan inputs against a minimum input delay of -30 ps (commit
+327e78c). decoder-56's sign-off was stopped, and the same build was taken
+on at that commit: make redid only the top's route stage, whose key holds
+the new pass, and the remaining steps of ``make signoff`` ran one by one
+(``final-decoder``, ``signoff-decoder`` with ``--record``, ``equiv-final``,
+``xcheck``, ``own-checks``, ``views``). slice-49's sign-off stands from the
+first part of the run. The pass put 4 hold buffers on three scan inputs
+(decoder-57), and the router left no violation.
+
+decoder-57's sign-off failed one item, port skew on the core clock at the
+slow corner:
+
+.. code-block:: text
+
+    fail port_skew/func/SS/core_clk: 0.041928 ns (at most 0.037035),
+         u_spine.u_syndrome.beat_data[39]$_DFF_P_/CLK at 0.647, mean 0.6889;
+         59 of 165 port registers over
+    SIGNOFF FAIL decoder (not signed off): 28 passed; failed: clocks
+
+The tree that the tree builder made around the SLVT mux clocks the stream
+port registers under the north and south pins over a wider range than
+decoder-50's did (17.8 ps). The figure passes at the typical and fast
+corners (35.1 and 32.8 ps). Every other check passed, with +37.7 ps of
+setup, +7.5 ps of hold and 1.07% of drop at the top. The row stands in
+``signoff/pending``; the SLVT mux is the change to take back or to follow
+with a tree that balances the port registers.
+
+==========================  ==============  ==============
+figure                      decoder-50      decoder-57
+==========================  ==============  ==============
+sign-off                    PASS            FAIL (port skew)
+top setup, hold             +31.3, +3.3 ps  +37.7, +7.5 ps
+port skew, core clock, SS   17.8 ps         41.9 ps
+top drop (VDD, VSS)         1.08%, 1.08%    1.07%, 1.07%
+top power                   397.5 mW        396.0 mW
+slice at the top            62.3 mW         61.9 mW
+slice setup, hold           +31.9, +4.8 ps  +39.5, +9.5 ps
+flat insertion, slow        656.2 ps        648.3 ps
+flat hold, fast             +4.1 ps         +8.5 ps
+``hd_`` outputs (budget)    454.7 (444.42)  442.3 (480)
+``scan_`` outputs (444.42)  431.7           450.7
+==========================  ==============  ==============
+
+decoder-58 tried the first of those: commit 327e78c with the SLVT mux taken
+back, on slice-49. Its placement was that of the first decoder run on
+slice-48, and the detailed route again left 8 violations (5 shorts on M2,
+3 on M6), so the ECO's extraction refused the layout. With the slice built
+to the new ``hd_`` budget, the old tree does not route clean, and the
+mux stays in until a run with the port registers balanced is made.
