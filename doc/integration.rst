@@ -4,7 +4,7 @@ Integration notes
 The controller carries four decoders, one for each group of logical
 patches, and each is the same hardened block, ``qldpc_decoder``. These notes
 give the chip team what it needs to place and connect one. Positions and
-counts are read from the finished layout of the closing run, decoder-50
+counts are read from the finished layout of the closing run, decoder-57
 (``final.def`` and ``final.gds``), unless a table names another source. Coordinates are in
 um from the block's south-west corner.
 
@@ -193,12 +193,12 @@ Test mode and scan
 ``test_mode`` is static. At 1 the core runs on ``test_clk`` through the core
 test clock mux and the PLL is bypassed, and ``scan_en`` selects shift. The
 two test clocks stay asynchronous to each other. The chain lengths below are
-from the own scan shift check on the finished decoder-50.
+from the own scan shift check on the finished decoder-57.
 
 ==========  ======  ==================  ==========================================
 chains      count   shift clock         flops in a chain
 ==========  ======  ==================  ==========================================
-0 to 23     24      ``test_clk``        5,571 to 5,575, each through four slice
+0 to 23     24      ``test_clk``        5,572 to 5,575, each through four slice
                                         chains
 24          1       ``axi_aclk``        1,142
 ==========  ======  ==================  ==========================================
@@ -262,13 +262,15 @@ Port budgets
 Every slice port is registered on both sides of the boundary, and the slice
 is closed alone against an input or output delay on each interface, counted
 from the mean clock arrival at its registers. Every interface has 60% of the
-period (444.42 ps) but the ``lmin_`` outputs, which have 515 ps because the
-row merge sits in front of the register at the other end (QLDPC syndrome
-decoder specification, Slice port budgets). In the shift and capture modes
+period (444.42 ps) but two outputs (QLDPC syndrome decoder specification,
+Slice port budgets). The ``lmin_`` outputs have 515 ps because the row merge
+sits in front of the register at the other end, and the ``hd_`` outputs
+480 ps because the readout's answer registers stand at the middle row, up
+to 440 um from the outer rows' pins. In the shift and capture modes
 every port keeps 60% of the 10 ns ``test_clk`` period, and hold has no
 outside delay at any port.
 
-Flat timing of the closing run (decoder-50 on slice-47) measures each
+Flat timing of the closing run (decoder-57 on slice-49) measures each
 interface at the slice's pins. The figure is the delay that the top takes
 there, in the same terms as the budget, and the slacks are the worst
 through the interface's pins (setup at the slow corner, hold at the fast
@@ -277,23 +279,24 @@ one). Clock is ``core_clk`` in func mode.
 =========  =====  ======  ===========  ===========  =====  =====
 interface  dir    budget  figure slow  figure fast  setup  hold
 =========  =====  ======  ===========  ===========  =====  =====
-``lmin_``  in     444.42  254.7        134.4        266.2  79.2
-``lmin_``  out    515     476.7        294.3        50.9   10.1
-``gmin_``  in     444.42  423.2        248.3        97.9   63.5
-``ld_``    in     444.42  439.1        215.1        55.9   63.4
-``ctl_``   in     444.42  276.4        148.2        230.8  77.6
-``sts_``   out    444.42  431.4        240.1        77.5   16.6
-``hd_``    in     444.42  254.3        125.5        268.6  61.5
-``hd_``    out    444.42  **454.7**    258.2        54.0   16.8
-``scan_``  in     444.42  421.9        234.3        108.6  64.9
-``scan_``  out    444.42  431.7        271.5        55.2   66.9
+``lmin_``  in     444.42  225.3        106.5        253.8  102.3
+``lmin_``  out    515     502.9        277.5        41.9   10.2
+``gmin_``  in     444.42  421.2        229.3        90.7   73.2
+``ld_``    in     444.42  387.6        221.0        104.5  81.2
+``ctl_``   in     444.42  337.3        157.3        172.6  89.5
+``sts_``   out    444.42  415.7        216.1        68.9   20.8
+``hd_``    in     444.42  309.1        143.1        174.8  85.9
+``hd_``    out    480     442.3        253.0        67.2   11.1
+``scan_``  in     444.42  397.8        220.7        102.1  92.5
+``scan_``  out    444.42  **450.7**    282.6        62.3   52.6
 =========  =====  ======  ===========  ===========  =====  =====
 
-All figures are in ps. ``rst`` and ``slice_id`` keep 60%. The ``hd_``
-outputs exceed their budget by 10.3 ps at the slow corner, although every
-path through them meets setup by 54.0 ps: the readout's answer registers
-stand at the middle row, up to 440 um from the outer rows' pins. This is
-listed as open in the README.
+All figures are in ps. ``rst`` and ``slice_id`` keep 60%. The ``scan_``
+outputs exceed their budget by 6.3 ps at the slow corner, although every
+path through them meets setup by 62.3 ps: ``u_slice3/scan_out[14]``
+continues its chain in a row lane of the south row, through four small
+inverters of the hold repair. The scan paths shift at 100 MHz, and the
+figure is their func-mode reading. This is listed as open in the README.
 
 
 Flat timing
@@ -321,26 +324,25 @@ at the slow and fast corners, and judges what neither level can:
 * Whether each interface's figure at the slice's pins fits its budget, which
   sign-off does not compare between the levels.
 
-Flat timing of the closing run (decoder-50 on slice-47), with the flow's
+Flat timing of the closing run (decoder-57 on slice-49), with the flow's
 parasitics of both levels, read:
 
 ==========================  ==============  ==============  =========================================
 figure (ps)                 slow            fast            worst path or pin
 ==========================  ==============  ==============  =========================================
-setup, func                 +27.8           +186.0          inside ``u_slice5`` (slow); ``synd_valid``
+setup, func                 +34.5           +198.3          inside ``u_slice2`` (slow); ``synd_valid``
                                                             to ``synd_ready`` (fast)
-hold, func                  +21.3           +4.2            ``beat_valid`` to a scan input (slow);
-                                                            ``scan_in[16]`` into a row lane (fast)
-setup, shift and capture    +7,287.5        +7,502.0        the AXI chain's last flop to
+hold, func                  +12.1           +8.5            inside a centre lane of the spine
+setup, shift and capture    +7,120.4        +7,458.3        the AXI chain's last flop to
                                                             ``scan_out[24]``
-hold, shift and capture     +21.3           +4.1            as in func mode
-syndrome stream in, out     +51.2, +154.6   +50.2, +54.9    setup at slow, hold at fast:
-                                                            ``synd_last`` to ``synd_ready``, then
-                                                            ``synd_data[14]`` and ``synd_ready``
-correction stream in, out   +103.0, +115.1  +70.2, +65.0    ``corr_ready`` into the port registers,
-                                                            ``corr_data`` and ``corr_iterations``
-insertion from the PLL pin  **656.2**       446.3           a middle-row lane register of the top
-skew                        97.8            80.6            over 133,772 registers
+hold, shift and capture     +12.1           +8.5            as in func mode
+syndrome stream in, out     +57.5, +101.5   +47.7, +72.8    setup at slow, hold at fast:
+                                                            ``synd_valid`` to ``synd_ready``, then
+                                                            ``synd_data[41]`` and ``synd_ready``
+correction stream in, out   +98.1, +127.3   +63.6, +63.3    ``corr_ready`` into the port registers,
+                                                            ``corr_data``
+insertion from the PLL pin  **648.3**       448.1           a centre lane register of the spine
+skew                        112.1           88.1            over 133,772 registers
 ==========================  ==============  ==============  =========================================
 
 The stream rows give setup at the slow corner and hold at the fast one.

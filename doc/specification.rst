@@ -464,9 +464,12 @@ those pins. Every part is well inside what the budget leaves the slice.
 
 The ``hd_`` outputs and ``scan_out`` come closest to their budget (14.0 and
 19.3 ps left), since the readout's answer registers sit at the middle row,
-up to 440 um from the north and south rows' pins. On the closing layout
-(decoder-50) the ``hd_`` outputs read 454.7 ps, 10.3 ps over their budget,
-with +54.0 ps of setup through them (integration notes, Port budgets). The scan chains are timed
+up to 440 um from the north and south rows' pins. On decoder-50 the
+``hd_`` outputs read 454.7 ps, 10.3 ps over their budget of then, with
++54.0 ps of setup through them. On the closing layout (decoder-57) they
+read 442.3 ps against 480 ps, and the ``scan_`` outputs 450.7 ps, 6.3 ps
+over theirs, with +62.3 ps of setup (integration notes, Port budgets). The
+scan chains are timed
 at ``core_clk`` in func mode too, because the scan flops' scan inputs are
 timed whatever ``scan_en`` holds. They carry no data there.
 
