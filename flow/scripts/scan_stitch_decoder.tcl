@@ -5,8 +5,8 @@
 # run from their scan_in pin on the north edge to their scan_out pin on the
 # south edge. Half of them serve the west column and half the east. Each
 # takes, row by row from the north, its share of the spine's core flops in
-# that row's band and then its share of that row's slice chains. Every core
-# chain so ends on a slice, and never on a synchronizer.
+# that row's band, north to south, and its share of that row's slice chains
+# at the height of their pins. No core chain may end on a synchronizer.
 source [file join [file dirname [info script]] scan_chains.tcl]
 
 proc scan_stitch_decoder {} {
@@ -81,19 +81,45 @@ proc scan_stitch_decoder {} {
   set count 0
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set previous [scan_bit_net $block scan_in $chains $chain]
+    set last_flop ""
     for {set row 0} {$row < $rows} {incr row} {
       set band [expr {[dict exists $bands $row] ? [dict get $bands $row] : {}}]
       set band [lsort -integer -index 0 $band]
       set first [expr {$chain * [llength $band] / $core_chains}]
       set last [expr {($chain + 1) * [llength $band] / $core_chains - 1}]
-      foreach entry [lsort -integer -decreasing -index 1 [lrange $band $first $last]] {
-        set inst [lindex $entry 2]
-        [$inst findITerm SI] connect $previous
-        set previous [scan_output_net $block $inst]
-        incr count
-      }
+
+      # The slice chains join where their pins lie, so that the wires into and
+      # out of a slice stay short. A slice chain entered after the band's
+      # flops would leave its scan_out pin up to a row away from the next
+      # flop (decoder-57: 450.7 ps outside the slice against 444.42).
+      set stops {}
       foreach segment [expr {[dict exists $segments "$chain $row"] ? [dict get $segments "$chain $row"] : {}}] {
         lassign $segment slice bit
+        lassign [[$slice findITerm "scan_in\[$bit\]"] getAvgXY] found x y
+        lappend stops [list $y $segment]
+      }
+      set stops [lsort -integer -decreasing -index 0 $stops]
+      set members {}
+      foreach entry [lsort -integer -decreasing -index 1 [lrange $band $first $last]] {
+        while {[llength $stops] && [lindex $stops 0 0] > [lindex $entry 1]} {
+          lappend members [lindex $stops 0 1]
+          set stops [lrange $stops 1 end]
+        }
+        lappend members [lindex $entry 2]
+      }
+      foreach stop $stops {
+        lappend members [lindex $stop 1]
+      }
+
+      foreach member $members {
+        if {[llength $member] == 1} {
+          [$member findITerm SI] connect $previous
+          set previous [scan_output_net $block $member]
+          set last_flop [$member getName]
+          incr count
+          continue
+        }
+        lassign $member slice bit
         scan_connect_pin [$slice findITerm "scan_in\[$bit\]"] $previous
         set output [$slice findITerm "scan_out\[$bit\]"]
         set previous [$output getNet]
@@ -101,6 +127,12 @@ proc scan_stitch_decoder {} {
           set previous [odb::dbNet_create $block "scan_[$slice getName]_out_$bit"]
           $output connect $previous
         }
+        set last_flop ""
+      }
+    }
+    foreach pattern [scan_sync_patterns] {
+      if {$last_flop ne "" && [string match $pattern $last_flop]} {
+        error "scan stitch: core chain $chain ends on $last_flop, a synchronizer's first stage"
       }
     }
     scan_drive_port $block $chains $chain $previous
