@@ -331,9 +331,27 @@ DECODER_ECO = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DI
   MACRO_LIBS_FAST="$(SLICE_VIEWS)/qldpc_slice_fast.lib $(PLL_FAST_LIB)" \
   DONT_USE_CELLS="$(DONT_USE)" OMP_NUM_THREADS=$(PNR_THREADS)
 
-DECODER_ROUTE_INPUTS = $(ROUTE_ECO_TCL_decoder) $(ECO_SCAN_SDC)
+# A clock ECO runs first, on the routed database and its extraction at the
+# slow corner (decoder-59). It takes padding buffers out of the tree on the
+# path to the latest register while the insertion delay from the PLL pin
+# exceeds CLOCK_ECO_INSERTION, which keeps 10 ps of the limit of 640 ps. It
+# then puts a buffer of CLOCK_ECO_DELAY_CELL (about 45 ps at the slow corner)
+# ahead of the port registers of the stream and core scan ports that are
+# clocked more than CLOCK_ECO_PORT_WINDOW before the register mean, against
+# sign-off's bound of 5% of the period (37 ps).
+CLOCK_ECO_INSERTION ?= 630
+CLOCK_ECO_ROUNDS ?= 4
+CLOCK_ECO_PORT_WINDOW ?= 20
+CLOCK_ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+CLOCK_ECO_PORTS = synd_valid synd_ready synd_data* synd_last corr_valid corr_ready corr_data* corr_last \
+  corr_converged corr_iterations* scan_in* scan_out*
+CLOCK_ECO = CLOCK_ECO_SOURCE=u_pll/clk_out CLOCK_ECO_INSERTION=$(CLOCK_ECO_INSERTION) \
+  CLOCK_ECO_ROUNDS=$(CLOCK_ECO_ROUNDS) CLOCK_ECO_PORT_WINDOW=$(CLOCK_ECO_PORT_WINDOW) \
+  CLOCK_ECO_DELAY_CELL=$(CLOCK_ECO_DELAY_CELL) CLOCK_ECO_PORTS="$(CLOCK_ECO_PORTS)"
+
+DECODER_ROUTE_INPUTS = $(CLOCK_ECO_TCL_decoder) $(ROUTE_ECO_TCL_decoder) $(ECO_SCAN_SDC)
 DECODER_FINAL_INPUTS = $(SLICE_GDS)
-DECODER_ROUTE_KEY := $(call layout_key,$(DECODER_ROUTE_INPUTS),route $(DECODER_GRT_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SCAN_HOLD_MARGIN))
+DECODER_ROUTE_KEY := $(call layout_key,$(DECODER_ROUTE_INPUTS),route $(DECODER_GRT_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SCAN_HOLD_MARGIN) $(CLOCK_ECO))
 DECODER_FINAL_KEY := $(call layout_key,$(DECODER_FINAL_INPUTS),final $(DECODER_ROUTE_KEY))
 DECODER_ROUTED = $(DECODER_KEYS)/route.$(DECODER_ROUTE_KEY)
 DECODER_FINISHED = $(DECODER_KEYS)/final.$(DECODER_FINAL_KEY)
@@ -342,6 +360,7 @@ $(DECODER_ROUTED): $(DECODER_GRT_DONE) $(if $(wildcard $(DECODER_RESULTS)/5_rout
 	rm -f $(DECODER_KEYS)/{route,final}.*
 	$(DECODER_LATE_FLOW) do-5_2_route
 	cp $(DECODER_RESULTS)/5_2_route.odb $(DECODER_RESULTS)/5_2_route_before_eco.odb
+	$(DECODER_ECO) $(CLOCK_ECO) $(PNR_EXE) -exit $(CLOCK_ECO_TCL_decoder) 2>&1 | tee clock_eco.log
 	$(DECODER_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_func.log
 	$(DECODER_ECO) ECO_MODE=shift ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_shift.log
 	$(DECODER_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_func2.log
