@@ -335,14 +335,16 @@ DECODER_ECO = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DI
 # slow corner (decoder-59). It takes padding buffers out of the tree on the
 # path to the latest register while the insertion delay from the PLL pin
 # exceeds CLOCK_ECO_INSERTION, which keeps 10 ps of the limit of 640 ps. It
-# then puts a buffer of CLOCK_ECO_DELAY_CELL (about 45 ps at the slow corner)
+# then puts a buffer of CLOCK_ECO_DELAY_CELL (about 30 ps at the slow corner)
 # ahead of the port registers of the stream and core scan ports that are
 # clocked more than CLOCK_ECO_PORT_WINDOW before the register mean, against
-# sign-off's bound of 5% of the period (37 ps).
+# sign-off's bound of 5% of the period (37 ps). A BUFx2 gave 45 ps but left
+# 105.6 ps of slew on 21 registers at the slow corner and 69.1 ps at the
+# typical one, over sign-off's 60 ps (decoder-60).
 CLOCK_ECO_INSERTION ?= 630
 CLOCK_ECO_ROUNDS ?= 4
 CLOCK_ECO_PORT_WINDOW ?= 20
-CLOCK_ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+CLOCK_ECO_DELAY_CELL ?= BUFx4f_ASAP7_75t_R
 CLOCK_ECO_PORTS = synd_valid synd_ready synd_data* synd_last corr_valid corr_ready corr_data* corr_last \
   corr_converged corr_iterations* scan_in* scan_out*
 CLOCK_ECO = CLOCK_ECO_SOURCE=u_pll/clk_out CLOCK_ECO_INSERTION=$(CLOCK_ECO_INSERTION) \
