@@ -2,20 +2,20 @@ name,figure,value
 decoder,bench_cycles,28268
 decoder,bench_iteration_cycles,285
 decoder,bench_lanes,64
-decoder,cell_area_um2,15529.1
+decoder,cell_area_um2,15008.5
 decoder,core_area_um2,356461
 decoder,die_area_um2,359286
 decoder,excepted_endpoints,462
 decoder,exceptions,14
-decoder,hold_slack_ns,0.007536
+decoder,hold_slack_ns,0.007637
 decoder,iteration_cycles_at_64_lanes,285
 decoder,max_delays_ns,12.2222
 decoder,period_ns,10
-decoder,power_mw,396.006
-decoder,setup_slack_ns,0.03768
+decoder,power_mw,395.636
+decoder,setup_slack_ns,0.024049
 decoder,synth_cells,65318
 decoder,timed_endpoints,149094
-decoder,wire_length_um,3.36954e+06
+decoder,wire_length_um,3.3623e+06
 slice,bench_cycles,28268
 slice,bench_iteration_cycles,285
 slice,bench_lanes,64
