@@ -129,6 +129,9 @@ decoder-55     decoder  global route           15.0 (-879.4)     0 (-14,645)    
 decoder-56     decoder  routed, ECO            15.0 (-879.4)     0 (-14,645)          9.6    --        128,177    237,268 (67%)
 decoder-57     decoder  routed, ECO            15.0 (-879.4)     0 (-14,645)          9.6    --        128,177    237,268 (67%)
 decoder-58     decoder  routed, 8 errors       27.6 (-190.9)     0 (-5,896)           10.0   --        128,382    --
+decoder-59     decoder  routed, ECO            15.0 (-879.4)     0 (-14,645)          9.6    --        128,177    237,268 (67%)
+decoder-60     decoder  routed, ECO            18.7 (-202.1)     0 (-19,385)          9.2    --        126,876    236,767 (66%)
+decoder-61     decoder  routed, ECO            18.7 (-202.1)     0 (-19,385)          9.2    --        126,876    236,767 (66%)
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -331,6 +334,14 @@ decoder-57   decoder-56 with the scan input pass of the ECO (commit
              37.0 ps (``decoder-52.rst``)
 decoder-58   decoder-57 with the SLVT mux taken back; 8 violations after the
              detailed route, stopped (``decoder-52.rst``)
+decoder-59   the clock ECO on decoder-57's routed database, then the timing
+             ECO; insertion 621.7 ps, port registers within 24 ps of the
+             mean (``decoder-59.rst``)
+decoder-60   the top rebuilt with the scan stitch at the slices' pins and
+             the clock ECO in the flow; flat timing passes, 105.6 ps of
+             clock slew behind the ECO's ``BUFx2`` (``decoder-59.rst``)
+decoder-61   decoder-60 with a ``BUFx4f`` as the ECO's delay cell; the
+             closing run's top (``decoder-59.rst``)
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the
