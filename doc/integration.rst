@@ -4,7 +4,7 @@ Integration notes
 The controller carries four decoders, one for each group of logical
 patches, and each is the same hardened block, ``qldpc_decoder``. These notes
 give the chip team what it needs to place and connect one. Positions and
-counts are read from the finished layout of the closing run, decoder-57
+counts are read from the finished layout of the closing run, decoder-61
 (``final.def`` and ``final.gds``), unless a table names another source. Coordinates are in
 um from the block's south-west corner.
 
@@ -193,7 +193,7 @@ Test mode and scan
 ``test_mode`` is static. At 1 the core runs on ``test_clk`` through the core
 test clock mux and the PLL is bypassed, and ``scan_en`` selects shift. The
 two test clocks stay asynchronous to each other. The chain lengths below are
-from the own scan shift check on the finished decoder-57.
+from the own scan shift check on the finished decoder-61.
 
 ==========  ======  ==================  ==========================================
 chains      count   shift clock         flops in a chain
@@ -204,7 +204,9 @@ chains      count   shift clock         flops in a chain
 ==========  ======  ==================  ==========================================
 
 Every chain enters on ``scan_in`` on the north edge and leaves on
-``scan_out`` on the south edge. 134,914 flip-flops are on chains.
+``scan_out`` on the south edge. A core chain takes its share of the spine's
+flops row by row from north to south, and enters each slice chain of its
+row where that chain's pins lie. 134,914 flip-flops are on chains.
 
 
 At the boundary
@@ -270,7 +272,7 @@ to 440 um from the outer rows' pins. In the shift and capture modes
 every port keeps 60% of the 10 ns ``test_clk`` period, and hold has no
 outside delay at any port.
 
-Flat timing of the closing run (decoder-57 on slice-49) measures each
+Flat timing of the closing run (decoder-61 on slice-49) measures each
 interface at the slice's pins. The figure is the delay that the top takes
 there, in the same terms as the budget, and the slacks are the worst
 through the interface's pins (setup at the slow corner, hold at the fast
@@ -279,24 +281,24 @@ one). Clock is ``core_clk`` in func mode.
 =========  =====  ======  ===========  ===========  =====  =====
 interface  dir    budget  figure slow  figure fast  setup  hold
 =========  =====  ======  ===========  ===========  =====  =====
-``lmin_``  in     444.42  225.3        106.5        253.8  102.3
-``lmin_``  out    515     502.9        277.5        41.9   10.2
-``gmin_``  in     444.42  421.2        229.3        90.7   73.2
-``ld_``    in     444.42  387.6        221.0        104.5  81.2
-``ctl_``   in     444.42  337.3        157.3        172.6  89.5
-``sts_``   out    444.42  415.7        216.1        68.9   20.8
-``hd_``    in     444.42  309.1        143.1        174.8  85.9
-``hd_``    out    480     442.3        253.0        67.2   11.1
-``scan_``  in     444.42  397.8        220.7        102.1  92.5
-``scan_``  out    444.42  **450.7**    282.6        62.3   52.6
+``lmin_``  in     444.42  246.5        128.9        220.7  81.5
+``lmin_``  out    515     494.9        272.2        45.2   10.3
+``gmin_``  in     444.42  435.7        271.0        51.7   66.7
+``ld_``    in     444.42  333.2        224.5        153.4  79.6
+``ctl_``   in     444.42  285.3        134.6        214.8  87.9
+``sts_``   out    444.42  375.1        196.3        90.6   22.2
+``hd_``    in     444.42  284.2        137.8        209.6  88.9
+``hd_``    out    480     443.4        260.2        68.5   18.1
+``scan_``  in     444.42  339.2        266.1        165.0  62.5
+``scan_``  out    444.42  338.1        220.8        197.4  10.2
 =========  =====  ======  ===========  ===========  =====  =====
 
-All figures are in ps. ``rst`` and ``slice_id`` keep 60%. The ``scan_``
-outputs exceed their budget by 6.3 ps at the slow corner, although every
-path through them meets setup by 62.3 ps: ``u_slice3/scan_out[14]``
-continues its chain in a row lane of the south row, through four small
-inverters of the hold repair. The scan paths shift at 100 MHz, and the
-figure is their func-mode reading. This is listed as open in the README.
+All figures are in ps. ``rst`` and ``slice_id`` keep 60%. Every interface
+is within its budget. The ``gmin_`` inputs come closest (8.7 ps left), on
+the tag bits, where one broadcast tag register of a row drives the tag
+pins of both its slices. The ``scan_`` outputs read 450.7 ps on decoder-57, when a
+slice chain could lead a row pitch to the next flop; the stitch now enters
+each slice chain where its pins lie.
 
 
 Flat timing
@@ -324,27 +326,27 @@ at the slow and fast corners, and judges what neither level can:
 * Whether each interface's figure at the slice's pins fits its budget, which
   sign-off does not compare between the levels.
 
-Flat timing of the closing run (decoder-57 on slice-49), with the flow's
+Flat timing of the closing run (decoder-61 on slice-49), with the flow's
 parasitics of both levels, read:
 
 ==========================  ==============  ==============  =========================================
 figure (ps)                 slow            fast            worst path or pin
 ==========================  ==============  ==============  =========================================
-setup, func                 +34.5           +198.3          inside ``u_slice2`` (slow); ``synd_valid``
+setup, func                 +34.5           +213.8          inside ``u_slice3`` (slow); ``synd_valid``
                                                             to ``synd_ready`` (fast)
-hold, func                  +12.1           +8.5            inside a centre lane of the spine
-setup, shift and capture    +7,120.4        +7,458.3        the AXI chain's last flop to
+hold, func                  +14.1           +10.1           inside a centre lane of the spine
+setup, shift and capture    +7,256.7        +7,499.0        the AXI chain's last flop to
                                                             ``scan_out[24]``
-hold, shift and capture     +12.1           +8.5            as in func mode
-syndrome stream in, out     +57.5, +101.5   +47.7, +72.8    setup at slow, hold at fast:
+hold, shift and capture     +14.1           +9.7            a centre lane (slow); ``scan_in[22]``
+                                                            into the syndrome input register (fast)
+syndrome stream in, out     +93.7, +89.2    +32.5, +81.3    setup at slow, hold at fast:
                                                             ``synd_valid`` to ``synd_ready``, then
-                                                            ``synd_data[41]`` and ``synd_ready``
-correction stream in, out   +98.1, +127.3   +63.6, +63.3    ``corr_ready`` into the port registers,
+                                                            ``synd_data[53]`` and ``synd_ready``
+correction stream in, out   +96.7, +110.8   +78.0, +64.9    ``corr_ready`` into the port registers,
                                                             ``corr_data``
-insertion from the PLL pin  **648.3**       448.1           a centre lane register of the spine
-skew                        112.1           88.1            over 133,772 registers
+insertion from the PLL pin  623.4           441.0           a centre lane register of the spine
+skew                        95.9            92.6            over 133,772 registers
 ==========================  ==============  ==============  =========================================
 
 The stream rows give setup at the slow corner and hold at the fast one.
-Insertion misses the specification's 640 ps at the slow corner, which is
-listed as open in the README.
+Every figure is within the specification's limits.

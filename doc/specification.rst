@@ -466,10 +466,10 @@ The ``hd_`` outputs and ``scan_out`` come closest to their budget (14.0 and
 19.3 ps left), since the readout's answer registers sit at the middle row,
 up to 440 um from the north and south rows' pins. On decoder-50 the
 ``hd_`` outputs read 454.7 ps, 10.3 ps over their budget of then, with
-+54.0 ps of setup through them. On the closing layout (decoder-57) they
-read 442.3 ps against 480 ps, and the ``scan_`` outputs 450.7 ps, 6.3 ps
-over theirs, with +62.3 ps of setup (integration notes, Port budgets). The
-scan chains are timed
++54.0 ps of setup through them. On the closing layout (decoder-61) they
+read 443.4 ps against 480 ps, and the ``scan_`` outputs 338.1 ps, since the
+top's stitch enters each slice chain where its pins lie (integration
+notes, Port budgets). The scan chains are timed
 at ``core_clk`` in func mode too, because the scan flops' scan inputs are
 timed whatever ``scan_en`` holds. They carry no data there.
 
@@ -761,10 +761,20 @@ tree adds 190 to 230 ps. The test clock mux is an AO22 that the RTL
 instantiates in RVT, and the layout moves it to SLVT before the tree is
 built, which takes 13 ps off every register's insertion. The tree builder balances the spine's registers
 against the slices' registers through the slices' timing views, and pads
-the gated branches of the merge network with chains of small buffers, which
-it balances only coarsely. The latest registers of both levels are
-therefore centre lanes of the spine, some 40 to 50 ps after the latest
-slice register.
+the gated branches of the merge network with chains of small buffers. It
+balances on estimated wires, and once routed those padded branches came up
+to 78 ps later than their estimate, while the registers beside the root
+came within 17 ps of theirs. The centre lanes of the spine then ended some
+50 ps after the latest slice register, and the syndrome input registers
+some 40 ps before the mean of the top's registers.
+
+A clock ECO on the routed top corrects both on extracted wires at the slow
+corner, before the timing ECO. While the insertion delay exceeds 630 ps it
+takes out the padding buffer nearest to the latest register, and it gives
+the stream and scan port registers that lie more than 20 ps before the
+register mean a ``BUFx4f`` on their leaf net (about 30 ps). On the closing
+layout it took out two padding buffers (654.0 to 623.3 ps) and put 12 delay
+buffers ahead of 87 port registers.
 
 The forwarded clocks ``synd_clk`` and ``corr_clk`` each leave through a
 fixed buffer on a leaf of the tree and the port's own buffer, so they reach
