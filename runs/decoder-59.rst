@@ -169,3 +169,57 @@ moved many registers, and the timing ECO repairs to its own extraction
 with 40 ps of margin (it reached +40.8 ps there). The delay buffers cost
 the syndrome inputs 15 ps of hold at the fast corner. Both are well inside
 their limits, but they are the figures that this change made smaller.
+
+Release runs
+------------
+
+With the row removed, ``signoff run signoff/decoder.toml --release`` ran
+on decoder-61's build at commit 78311de, in a build folder of its own, and
+``signoff run signoff/slice.toml --release`` on slice-49's build from a
+clean worktree of commit 9a3788b, whose slice inputs are those of 78311de.
+Both passed, the top's record check against the figures that the
+``--record`` run had written among them:
+
+.. code-block:: text
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 45 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  design       14 of 14 items passed, 97 s
+    PASS  bench        17 of 17 items passed, 136 s
+    PASS  placement    4 of 4 items passed, 182 s
+    PASS  equiv        6 of 6 items passed, 206 s
+    PASS  crossings    8 of 8 items passed, 208 s
+    PASS  coverage     3 of 3 items passed, 242 s
+    PASS  gatesim      24 of 24 items passed, 880 s
+    PASS  rtl          6 of 6 items passed, 889 s
+    PASS  grid         11 of 11 items passed, 1041 s
+    PASS  parasitics   3 of 3 items passed, 1207 s
+    PASS  electrical   19 of 19 items passed, 1208 s
+    PASS  slack        54 of 54 items passed, 1224 s
+    PASS  corners      14 of 14 items passed, 1230 s
+    PASS  power        4 of 4 items passed, 1281 s
+    PASS  mutants      2 of 2 items passed, 1432 s
+    PASS  macros       11 of 11 items passed, 1668 s
+    PASS  exceptions   3 of 3 items passed, 1865 s
+    PASS  clocks       24 of 24 items passed, 1866 s
+    PASS  constrained  26 of 26 items passed, 1866 s
+    PASS  sdc          31 of 31 items passed, 1866 s
+    PASS  ir           4 of 4 items passed, 1968 s
+    PASS  lvs          7 of 7 items passed, 2383 s
+    PASS  drc          3 of 3 items passed, 3877 s
+    PASS  routing      5 of 5 items passed, 3935 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS decoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is declared on these two runs. The slice's sign-off with
+``--record`` stands from slice-49 (the closing run of commit 4376f87); the
+top's is decoder-61's above.

@@ -9,9 +9,9 @@ the memories and the per-column datapath (32 SRAMs each), and a spine of top
 logic merges their minima, applies the syndrome, decides convergence, and
 runs the syndrome and correction streams, an AXI4-Lite port and the PLL.
 
-<img src="runs/pictures/decoder-57.png" alt="Routed decoder: two columns of three slices beside the spine, the PLL at the north-west corner" height="400">
+<img src="runs/pictures/decoder-61.png" alt="Routed decoder: two columns of three slices beside the spine, the PLL at the north-west corner" height="400">
 
-The picture is the routed top of the closing run decoder-57 (`runs/`): two
+The picture is the routed top of the closing run decoder-61 (`runs/`): two
 columns of three slices (the east column mirrored) flank the spine. The
 darker bands in the spine are the placement regions of the merge network:
 the centre lanes at the middle row and the row lanes beside the north and
@@ -20,34 +20,40 @@ shows the routed slice.
 
 ## Targets and results
 
-The closing run was built with `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 4376f87 in an empty build folder (slice-49 and
-decoder-56). The project's flat timing then found a hold miss of 0.2 ps on
-a scan input, the top's timing ECO got a last pass for the scan inputs
-(commit 327e78c), and the same build was taken on at that commit: make
-redid only the top's route stage, and the remaining steps of `make signoff`
-ran one by one on it (decoder-57; `runs/decoder-52.rst`). The figures below
-come from that build, so from commit 327e78c. The slice gave `SIGNOFF PASS`
-and the top `SIGNOFF FAIL` on one item, port skew. The RTL is that of
-commit da768fe (RTL freeze).
+The slice is slice-49, built with `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit 4376f87 in an empty build folder; no input
+of the slice has changed since. The top is decoder-61, built by make on
+those slice views from commit 0893dc7, which adds a clock ECO on the routed
+top and a new scan stitch (`runs/decoder-59.rst`), and the remaining steps
+of `make signoff` ran one by one on that build. The figures below come
+from slice-49 and decoder-61. The RTL is that of commit da768fe (RTL
+freeze).
+
+The slice gave `SIGNOFF PASS` (slice-49). decoder-61's sign-off with
+`--record` passed every check but one, which failed only because its
+pending row for port skew no longer held (15.8 ps against 37.0 ps); the row
+was then removed (commit 78311de). The release runs (`signoff run --release`, each in a build folder of its
+own) then gave `SIGNOFF PASS` at both levels: the top with 30 checks passed
+on decoder-61 at commit 78311de, the slice with 29 on slice-49 at commit
+9a3788b, whose slice inputs are those of 78311de. Every own check passed.
 
 | target (specification) | required | measured | source |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps | slice: +39.5 ps setup, +9.5 ps hold; top: +37.7 ps setup, +7.5 ps hold; both over every mode (func, shift, capture) and corner in sign-off; flat across both levels: +34.5 ps setup, +8.5 ps hold (own check) | slice-49, decoder-57 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps | slice: +39.5 ps setup, +9.5 ps hold; top: +24.0 ps setup, +7.6 ps hold; both over every mode (func, shift, capture) and corner in sign-off; flat across both levels: +34.5 ps setup, +9.7 ps hold (own check) | slice-49, decoder-61 |
 | iteration at 64 lanes, full window | at most 450 cycles | 285 cycles on the hardest window that the schedule generator covers (cycle model 287); 549 in the cycle model on a random window outside the covered set (specification, Iteration bound) | bench runs `workload` and `bound` |
 | lanes per slice (`LANES`) | 32 to 64, planned 64 | 64 | `rtl/qldpc_pkg.sv` |
-| cells | about 335,000 (first estimate) | 6 x 54,621 + 65,318 = 393,044 after synthesis; the planned sizes are corrected in the specification | sign-off size, decoder-57 |
+| cells | about 335,000 (first estimate) | 6 x 54,621 + 65,318 = 393,044 after synthesis; the planned sizes are corrected in the specification | sign-off size, decoder-61 |
 | SRAMs, PLL | 192 and one | 192 (32 a slice) and one | netlists |
-| SLVT share | at most 35% | slice 8.2% (6,311 of 77,021 standard cells), top 15.9% (16,281 of 102,664), 9.6% over the whole block | own check, decoder-57 |
+| SLVT share | at most 35% | slice 8.2% (6,311 of 77,021 standard cells), top 17.6% (17,781 of 101,104), 9.9% over the whole block | own check, decoder-61 |
 | partition utilization | 62% | 62.2% on the finished slice (cells, taps and macros over the core) | slice-49 |
-| outline (fixed at RTL freeze) | slice 134.298 x 272.430 um, die 390.798 x 919.620 um | as required (sign-off goals), 10 um channels | slice-49, decoder-57 |
+| outline (fixed at RTL freeze) | slice 134.298 x 272.430 um, die 390.798 x 919.620 um | as required (sign-off goals), 10 um channels | slice-49, decoder-61 |
 | routing layers | slices M1 to M6, top M1 to M7 | slice on M2 to M6, top on M2 to M7, no net above | sign-off routing |
 | PLL keep-out | 10 um for cells, no signal or core strap over the PLL, VDDA/VSSA from two bumps on M8/M9 | no cell in the ring (nearest 10.0 um), no signal wire and no VDD/VSS shape over the PLL, one M9 bump each for VDDA and VSSA on the PLL's stripes, checked on the delivered DEF and GDS | own check `pll-keepout` |
-| insertion delay, skew | 640 ps from the PLL pin, 120 ps, across both levels | **insertion missed at the slow corner**: 648.3 ps over every register of both levels (448.1 ps at the fast corner); skew 112.1 ps and 88.1 ps (flat timing) | own check, flat timing |
-| port skew (sign-off) | 5% of the period at the port registers | slice 16.2 ps; top **41.9 ps against 37.0 ps** on the core clock at the slow corner (35.1 and 32.8 ps at the typical and fast corners) | slice-49, decoder-57 |
-| static IR drop | 3% per core rail (1% slice, 2% top), 2% VDDA/VSSA | slice 0.73% (VDD; VSS 0.72%) in sign-off (with the memories' Liberty power as well, so conservative); top 1.07% (VDD and VSS), VDDA/VSSA within 2%, in sign-off with each slice at 61.9 mW; slice plus top at the slices' pins: 1.07% + 0.73% = 1.80% from sign-off's figures, 0.71% (3.4 mV in the slice plus 1.1 mV at the top) in the project's own check | slice-49, decoder-57 |
-| stream budgets | 370 ps syndromes, 330 ps corrections (against `synd_clk` and `corr_clk` at the pins), 590 ps AXI | met in sign-off; flat: syndrome in +57.5 ps, out +101.5 ps; corrections in +98.1 ps, out +127.3 ps at the slow corner, with every register clocked from the tree alone | decoder-57 |
-| slice port budgets | per interface (specification, Slice port budgets) | met inside the slice in sign-off; flat at the boundary: every interface within its budget but the `scan_` outputs, **450.7 ps against 444.42 ps** (setup +62.3 ps through them) | slice-49, decoder-57 |
+| insertion delay, skew | 640 ps from the PLL pin, 120 ps, across both levels | 623.4 ps over every register of both levels at the slow corner (441.0 ps at the fast corner); skew 95.9 ps and 92.6 ps (flat timing) | own check, flat timing |
+| port skew (sign-off) | 5% of the period at the port registers | slice 16.2 ps; top 15.8 ps on the core clock at the slow corner (8.7 and 15.7 ps at the typical and fast corners), against 37.0 ps | slice-49, decoder-61 |
+| static IR drop | 3% per core rail (1% slice, 2% top), 2% VDDA/VSSA | slice 0.73% (VDD; VSS 0.72%) in sign-off (with the memories' Liberty power as well, so conservative); top 1.07% (VDD and VSS), VDDA/VSSA within 2%, in sign-off with each slice at 61.9 mW; slice plus top at the slices' pins: 0.71% (3.4 mV in the slice plus 1.1 mV at the top) in the project's own check | slice-49, decoder-61 |
+| stream budgets | 370 ps syndromes, 330 ps corrections (against `synd_clk` and `corr_clk` at the pins), 590 ps AXI | met in sign-off; flat: syndrome in +93.7 ps, out +89.2 ps; corrections in +96.7 ps, out +110.8 ps at the slow corner | decoder-61 |
+| slice port budgets | per interface (specification, Slice port budgets) | met inside the slice in sign-off; flat at the boundary: every interface within its budget, the `gmin_` inputs closest (435.7 ps against 444.42 ps) | slice-49, decoder-61 |
 
 The slice's power at the top is its cells' power from its own sign-off
 power run plus the specification's SRAM power for this analysis (29.1 +
@@ -63,62 +69,47 @@ Closed:
 - The slice, from synthesis to GDS, signed off whole from a clean build
   (`SIGNOFF PASS`, slice-49).
 - The top, from synthesis to GDS with the slices merged: every sign-off
-  check but port skew passes (setup and hold in every mode at every corner,
-  slew and load, constraints and exceptions, routing, DRC on the windows
-  that the command draws, LVS, the power grid and static drop, equivalence,
-  crossings, gate-level runs, coverage and mutants).
-- The stream budgets against the forwarded clocks, and the skew limit
-  across both levels (112.1 ps against 120 ps).
-- The slice's `hd_` outputs, now budgeted at 480 ps from the readout's
-  placement at the middle row (specification, Slice port budgets), read
-  442.3 ps.
-- Hold across both levels in every mode, with the top's last ECO pass for
-  the scan inputs (+8.5 ps at the fast corner).
+  check passes, among them setup and hold in every mode at every corner,
+  port skew, clock slew, routing, DRC on the windows that the command
+  draws, LVS, the power grid and static drop, equivalence, crossings,
+  gate-level runs, coverage and mutants.
+- Insertion delay and skew across both levels (623.4 ps and 95.9 ps at
+  the slow corner), after a clock ECO on the routed top that takes padding
+  buffers out of the latest branches and delays the early port registers
+  (`tools/clock_eco.tcl`, `runs/decoder-59.rst`).
+- Every slice interface within its budget at the boundary, the `scan_`
+  outputs at 338.1 ps since the top's stitch enters each slice chain where
+  its pins lie.
+- The stream budgets against the forwarded clocks, and hold across both
+  levels in every mode (+9.7 ps at the fast corner).
+- The project's own checks on the finished levels, all seven: scan shift
+  through every chain of both levels (134,914 flops on 25 chains), SLVT
+  share, partition utilization, flat timing, total static drop, the PLL
+  keep-out.
 - The hand-off views (`make views`), the integration notes
   (`doc/integration.rst`) and the PLL notes and views (`doc/pll.rst`,
-  `views/`).
-- The project's own checks on the finished levels, six of seven: scan
-  shift through every chain of both levels (134,914 flops on 25 chains),
-  SLVT share, partition utilization, total static drop and the PLL keep-out
-  pass. Flat timing meets setup and hold in every mode and corner, the
-  stream paths and the skew limit, but not the insertion limit and the
-  `scan_` budget (below).
+  `views/`). `signoff/pending` holds no row.
 
-Open, each in `signoff/pending` with its figure, so the design is **not
-signed off**:
-
-- Port skew at the top: 41.9 ps against 37.0 ps on the core clock at the
-  slow corner. The tree that was built around the SLVT test clock mux
-  (commit 4376f87) clocks the stream port registers over a wider range than
-  decoder-50's tree (17.8 ps), so that change bought 7.9 ps of insertion at
-  the cost of a sign-off item. Taking it back alone did not serve: on the
-  slice built to the new `hd_` budget the old tree's layout left 8 router
-  violations (decoder-58). A tree that balances the port registers is the
-  next step.
-- Insertion delay across both levels at the slow corner: 648.3 ps against
-  640 ps. Eight attempts missed it (`runs/decoder-43.rst`,
-  `runs/decoder-52.rst`). The slices' registers end at 601.1 ps; the latest
-  registers are the spine's centre lanes behind their gates, whose branches
-  the tree builder balances coarsely. A tree built by hand for the spine is
-  the next step.
-- The slice's `scan_` outputs, whose figure at the boundary (450.7 ps)
-  exceeds their budget of 444.42 ps by 6.3 ps, with +62.3 ps of setup left.
-  The figure is a func-mode reading of a path that shifts at 100 MHz:
-  `u_slice3/scan_out[14]` continues its chain in a row lane of the south
-  row, through four small inverters of the hold repair.
-
-Release 1.0 is **not declared**: the top is not signed off, and the
-`scan_` budget and port skew have not had three attempts. The release runs
-of the previous closing build (commit 20f40aa) passed at both levels
-(`runs/decoder-43.rst`) but no longer describe the design.
+Release 1.0 is **declared** at commit 78311de: the design is signed off
+flat with the PLL in place (`SIGNOFF PASS` at both levels in the release
+runs, every own check passing, no row in `signoff/pending`). It delivers
+the RTL and testbench, the constraints by mode, the layout scripts that
+rebuild both levels with `make signoff`, the hand-off views that
+`make views` writes, the per-partition port budgets and flat timing
+(`doc/integration.rst`) and the PLL views (`doc/pll.rst`, `views/`).
+Its known weaknesses are listed below. The commits after 78311de change
+documents and records only.
 
 Open or weak, as found:
 
-- The slice's hold margin in sign-off is +9.5 ps at the fast corner, the
-  top's +7.5 ps, and flat timing reads +8.5 ps.
-- The top's layout moves with any change of its inputs: each rebuild this
-  far has traded one small figure for another (insertion, port skew, a
-  budget), which is why each miss is listed with its build.
+- Hold margins are small: +9.5 ps in the slice's sign-off, +7.6 ps in the
+  top's, +9.7 ps flat. The syndrome inputs' hold at the fast corner fell
+  from +47.6 to +32.5 ps with the clock ECO's delay buffers, and the top's
+  setup in sign-off from +37.7 to +24.0 ps.
+- The top's layout moves with any change of its inputs, and the clock ECO
+  aims at fixed margins (insertion 630 ps, port registers within 20 ps of
+  the mean) rather than at the limits, so a rebuilt top can land a few ps
+  either way.
 - The drop analysis feeds VDD and VSS over the whole of the top's M9 straps,
   which are the block's supply pins. The chip's bumps (16 um pads, 50 um
   apart per rail) sit on those straps, and their own share is the chip's.
@@ -161,8 +152,11 @@ four-state reset check. A router violation or negative slack after routing
 fails it unless `signoff/pending` lists that level's routing or slack.
 `.ci/run` installs what it needs and calls it. On the quiet machine, the
 landing run of commit d8cdb9c took 31 minutes (1,872 s). On the present
-machine a fresh clone of commit 11b7e8b passed all 12 steps in 39 minutes
-while a layout run shared it.
+machine a fresh clone of commit 3bf725c passed all 12 steps in 37 minutes.
+The later commits, which add the clock ECO and the new scan stitch, have
+not been through `.ci/run` before their landing; their layout steps are
+the ones that built decoder-61, and the equivalence proof and reset check
+passed on that build.
 
     make signoff
 
@@ -175,8 +169,10 @@ took 2 h 34 min for the closing run of commit 20f40aa, whose steps were run one
 by one on one build (`runs/decoder-43.rst`). The latest closing run took
 45 minutes for synthesis, both layouts and the slice's sign-off, and
 2 h 20 min for the top's new route stage, its sign-off, the checks and the
-views (`runs/decoder-52.rst`). A layout stage is redone only when the
-content of its inputs changes.
+views (`runs/decoder-52.rst`). For the present closing run the top took
+50 minutes from placement to GDS (with one redone route stage), and its
+sign-off 81 minutes, with the own checks beside it (`runs/decoder-59.rst`).
+A layout stage is redone only when the content of its inputs changes.
 
     make views
 
