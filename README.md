@@ -152,11 +152,10 @@ four-state reset check. A router violation or negative slack after routing
 fails it unless `signoff/pending` lists that level's routing or slack.
 `.ci/run` installs what it needs and calls it. On the quiet machine, the
 landing run of commit d8cdb9c took 31 minutes (1,872 s). On the present
-machine a fresh clone of commit 3bf725c passed all 12 steps in 37 minutes.
-The later commits, which add the clock ECO and the new scan stitch, have
-not been through `.ci/run` before their landing; their layout steps are
-the ones that built decoder-61, and the equivalence proof and reset check
-passed on that build.
+machine a fresh clone of commit 84961cf, which holds the clock ECO and the
+new scan stitch, passed all 12 steps in 48 minutes with an empty HOME; its
+top routed with the same slacks as decoder-61 (+40.4 ps setup, +10.0 ps
+hold after the ECO). Later commits change documents only.
 
     make signoff
 
