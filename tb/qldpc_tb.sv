@@ -163,6 +163,13 @@ module qldpc_tb;
   longint axi_cycle = 0;
   always @(posedge axi_aclk) axi_cycle <= axi_cycle + 1;
 
+  // Each iteration of a window's limit is allowed four iteration bounds (450
+  // cycles at 64 lanes), because windows outside the bound can take about
+  // twice the bound. The window's start and loads that hold it back get 4,000
+  // cycles more.
+  localparam int ITERATION_ALLOWANCE = 4 * 450 * 64 / LANES;
+  localparam int FRAME_START_ALLOWANCE = 4000;
+
   realtime last_progress = 0.0;
   real patience_ns = 30000.0;
   real run_limit_ns = 2.0e6;
@@ -281,8 +288,8 @@ module qldpc_tb;
     end
     if (expect_mem[beat] !== '1) fail($sformatf("case %s: expect.hex holds more frames than windows", name));
 
-    // Room for the slowest window, about 450 cycles an iteration
-    patience_ns = 30000.0 + max_limit * 1.5 * 450.0 * 0.75;
+    // Room for the slowest window at about 0.75 ns a core cycle
+    patience_ns = 30000.0 + max_limit * ITERATION_ALLOWANCE * 0.75;
     $display("case %s: %0d load writes (%0d settings), %0d windows, largest limit %0d",
              name, load_count, setting_writes.size(), window_count, max_limit);
   endtask
@@ -737,6 +744,7 @@ module qldpc_tb;
     frame_t frame;
     logic [75:0] want;
     corr_beats_total++;
+    frame_quiet_cycles = 0;
     progress();
     if (frame_queue.size() == 0) begin
       fail($sformatf("correction beat with no window outstanding (data %h last %b)", corr_data, corr_last));
@@ -775,6 +783,22 @@ module qldpc_tb;
   function automatic int window_limit_of(int window);
     return (window >= 0) ? window_limit[window] : 255;
   endfunction
+
+  // Frame watchdog in core cycles
+  // Cycles count while a frame is awaited and the sink is ready, and every
+  // correction beat starts the count again. A window that waits behind the
+  // readout of the one before it is thus timed from that frame's last beat.
+  int frame_quiet_cycles = 0;
+
+  always @(posedge synd_clk) begin
+    if (frame_queue.size() == 0) frame_quiet_cycles = 0;
+    else if (corr_ready === 1'b1) begin
+      frame_quiet_cycles++;
+      if (frame_quiet_cycles > FRAME_START_ALLOWANCE + window_limit_of(frame_queue[0].window) * ITERATION_ALLOWANCE)
+        $fatal(1, "BENCH FAIL watchdog: %s window %0d gave no correction beat for %0d core cycles (%0d beats of the frame taken)",
+               case_name, frame_queue[0].window, frame_quiet_cycles, frame_beat);
+    end
+  end
 
   bit checks_on = 0;
 
@@ -1352,8 +1376,8 @@ module qldpc_tb;
 
   // Each case after a core reset and a reload
   task automatic run_cases();
-    string names [7];
-    names = '{"limit1", "flip", "clip", "recur", "empty", "ahead", "counts"};
+    string names [10];
+    names = '{"limit1", "flip", "clip", "recur", "empty", "ahead", "counts", "overtake", "heavy", "shuffle"};
     foreach (names[i]) begin
       load_case(names[i]);
       if (i == 0) start_up();

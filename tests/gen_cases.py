@@ -101,9 +101,13 @@ def interleave_prior_words(writes):
 
 
 def write_case(name, note, blocks, columns, priors, windows, order=None, column_map=None,
-               exclude=()):
-    """windows lists (limit, syndrome rows); returns the schedule and the model results."""
-    plan = schedule.build(blocks, columns, order=order, column_map=column_map, exclude=exclude)
+               exclude=(), plan=None):
+    """windows lists (limit, syndrome rows); returns the schedule and the model results.
+
+    A plan given here is loaded as it stands, with its own read order and write ranks.
+    """
+    if plan is None:
+        plan = schedule.build(blocks, columns, order=order, column_map=column_map, exclude=exclude)
     results = []
     for limit, rows in windows:
         results.append(outcome(plan, qldpc_model.decode(blocks, priors, plan.order, limit, rows)))
@@ -507,13 +511,115 @@ check memory bank. Three windows run at limits 10, 4 and 10.
     assert all(any(count >> bit & 1 for count in edges) for bit in range(8))
 
 
+def hand_plan(columns, column_map, reads):
+    """Plan with each slice's edges given in read order as (position, local column, shift, rank)."""
+    members = [[c for c in range(columns) if column_map[c] == s] for s in range(schedule.SLICES)]
+    local = [None] * columns
+    for used in members:
+        for index, column in enumerate(used):
+            local[column] = index
+    slices = []
+    for slice_index in range(schedule.SLICES):
+        edges = reads.get(slice_index, [])
+        slices.append([schedule.Entry(column, shift, position, rank,
+                                      index == len(edges) - 1 or edges[index + 1][0] != position,
+                                      members[slice_index][column])
+                       for index, (position, column, shift, rank) in enumerate(edges)])
+    return schedule.Schedule(columns, list(range(LAYERS)), list(column_map), local, slices)
+
+
+def plan_blocks(plan):
+    return [(plan.order[e.position], e.global_column, e.shift) for entries in plan.slices for e in entries]
+
+
+def case_heavy():
+    columns = 64
+    reads = [(0, 0, 0, 0)] + [(1, (1 + i) % BLOCK, 0, 63 - i) for i in range(BLOCK)]
+    plan = hand_plan(columns, [0] * columns + [6] * (384 - columns), {0: reads})
+    priors = np.full((columns, BLOCK), 5)
+    plan, results = write_case("heavy", """
+Slice 0 reads column 0 at position 0, then all 64 columns at position 1 with column 0 last.
+The first edge read at position 1 has the last write rank (63), so its update table entry
+lands on the slot of position 0's edge. Columns 64 to 383 go to slice 6. One zero window
+at limit 1 must converge in one iteration.
+""", plan_blocks(plan), columns, priors, [(1, [0] * LAYERS)], plan=plan)
+    assert [e.word for e in plan.slices[0][:2]] == [0x00800000, 0x007E1001]
+    assert plan.slices[0][-1].word == 0x00801000
+    assert results == [([0] * columns, True, 1)]
+
+
+def case_overtake():
+    rng = np.random.default_rng(1111)
+    columns = 384
+    column_map = [c // BLOCK for c in range(columns)]
+    earlier = list(range(1, 19)) + list(range(37, 51))
+    later = list(range(19, 51))
+    reads = {1: [(0, 0, int(rng.integers(BLOCK)), 0)],
+             2: ([(0, 0, 53, 0)] + [(2, c, int(rng.integers(BLOCK)), 31 - i) for i, c in enumerate(earlier)]
+                 + [(3, c, int(rng.integers(BLOCK)), 31 - i) for i, c in enumerate(later)])}
+    plan = hand_plan(columns, column_map, reads)
+    priors = np.where(rng.random((columns, BLOCK)) < 0.05, rng.integers(-16, 0, size=(columns, BLOCK)),
+                      rng.integers(1, 16, size=(columns, BLOCK)))
+    priors[128, ::4] = rng.integers(-16, 0, size=BLOCK // 4)
+    plan, results = write_case("overtake", """
+Slice 2 reads column 128 (local 0, shift 53) at position 0, then 32 columns at position 2
+and 32 at position 3, the two layers sharing 14 columns. Each layer is read in ascending
+column order and written in descending rank order, so the first edge read at position 3
+has its update table entry on the slot of position 0's edge. Its column's prior is copied
+early, so that read comes while position 0's update still waits for the prior copy to end.
+Slice 1 has one edge at position 0. One zero window runs at limit 1, and position 0's
+update turns the sign of column 128 in several lanes.
+""", plan_blocks(plan), columns, priors, [(1, [0] * LAYERS)], plan=plan)
+    assert len(set(earlier) & set(later)) == 14 and 0 not in later
+    prior_signs = qldpc_model.bits_to_word(qldpc_model.sign_bit(priors[128]))
+    assert results[0][0][128] != prior_signs
+
+
+def shuffled_layers(rng, positions):
+    """Up to 256 edges of one slice, two of its layers 64 wide, each layer in random read and rank orders."""
+    sizes = [BLOCK, BLOCK]
+    for _ in positions[2:]:
+        room = schedule.SLICE_EDGES - sum(sizes)
+        if room:
+            sizes.append(int(rng.integers(1, min(BLOCK, room) + 1)))
+    sizes = [int(size) for size in rng.permutation(sizes)]
+    reads = []
+    for position, size in zip(positions, sizes):
+        used = rng.choice(BLOCK, size=size, replace=False)
+        ranks = rng.permutation(size)
+        reads += [(position, int(column), int(rng.integers(BLOCK)), int(rank)) for column, rank in zip(used, ranks)]
+    return reads
+
+
+def case_shuffle():
+    rng = np.random.default_rng(1212)
+    columns = 192
+    column_map = [c // BLOCK for c in range(columns)]
+    reads = {s: shuffled_layers(rng, sorted(int(p) for p in rng.choice(LAYERS, size=6, replace=False)))
+             for s in range(3)}
+    plan = hand_plan(columns, column_map, reads)
+    blocks = plan_blocks(plan)
+    priors = random_priors(rng, columns, *FULL_PRIORS)
+    windows = [(3, syndrome_of(blocks, sparse_errors(rng, blocks, columns, 4))),
+               (1, [0] * LAYERS),
+               (12, syndrome_of(blocks, sparse_errors(rng, blocks, columns, 2)))]
+    plan, results = write_case("shuffle", """
+Slices 0 to 2 each read up to 256 edges at six random positions, two of them with all 64
+columns, in random read order and with random write ranks. Three windows run at limits 3,
+1 and 12, and the last converges.
+""", blocks, columns, priors, windows, plan=plan)
+    assert all(max(counts[s] for counts in plan.counts()) == BLOCK for s in range(3))
+    assert results[2][1]
+
+
 def main(argv=None):
     global output
     parser = argparse.ArgumentParser(description="Write the test case folders.")
     parser.add_argument("--out", type=Path, default=CASES, help="folder to write the cases into")
     output = parser.parse_args(argv).out
     for case in (case_full, case_small, case_limit1, case_flip, case_clip, case_recur,
-                 case_unbalanced, case_empty, case_ahead, case_bound, case_counts):
+                 case_unbalanced, case_empty, case_ahead, case_bound, case_counts, case_heavy,
+                 case_overtake, case_shuffle):
         case()
 
 

@@ -14,7 +14,7 @@ from tests import gen_cases  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ["full", "small", "limit1", "flip", "clip", "recur", "unbalanced", "empty", "ahead", "bound",
-              "counts"]
+              "counts", "heavy", "overtake", "shuffle"]
 IDENTITY = list(range(24))
 
 
