@@ -199,9 +199,13 @@ slice stalls. A stall holds S0 to S3 and lets the rest drain. The schedule is re
 the scoreboard, so its two cycles are not part of the loop below.
 
 The variable store is a ring of 64 slots; the read side stalls while 64 edges
-are between their read and their update. At most three layers are
-outstanding in a slice, counted from the first read of a layer until its
-update has issued its last variable-store read; a fourth waits.
+are between their read and their update. An edge also waits while its entry
+in the edge table (`Update pipeline`_) lies in a slot that an older layer
+still holds. Its write rank can place that entry up to 63 slots ahead of its
+own slot, and the older layer's update may not have read the entry yet. At
+most three layers are outstanding in a slice, counted from the first read of
+a layer until its update has issued its last variable-store read; a fourth
+waits.
 
 A slice emits exactly one local-min record for each of the 24 positions of
 each iteration, in order. For a position at which it has no edge it emits an
@@ -496,7 +500,9 @@ change no memory, so a stop can drop them.
 The slot ring and the three-layer limit bound what the read side can run
 ahead, and a layer's update never waits for a later layer, so the pipeline
 cannot deadlock: the oldest outstanding layer always has every slice's record
-issued, and its update can always start.
+issued, and its update can always start. A layer of up to 64 edges fits the
+ring once the older layers have released their slots, so its edges never
+wait for good on the ring or the edge table.
 
 
 Iteration bound

@@ -247,6 +247,7 @@ module qldpc_slice
   logic [5:0]          layer_first_slot;
   logic [5:0]          read_slot;
   logic [6:0]          ring_used;
+  logic [6:0]          layer_room;
   logic [1:0]          pending_records;
   logic [SLICE_COLUMNS-1:0] scoreboard;
   logic [1:0]          layer_count;
@@ -261,6 +262,7 @@ module qldpc_slice
   logic record_loaded;
   logic [6:0] ring_release;
   logic [6:0] ring_kept;
+  logic [5:0] layer_issued;
 
   assign edges_left = issue_index != edge_count;
   assign head_here  = entry_count != '0 && head_position == position;
@@ -271,12 +273,20 @@ module qldpc_slice
 
   // A readout request takes the posterior read port for its cycle. Readout
   // only runs between windows.
+  //
+  // An edge's table entry lands at its layer's first slot plus its write
+  // rank, which can lie ahead of the slots read so far. The edge waits until
+  // no older layer holds that entry, or it would overwrite an entry that the
+  // older layer's update has not read yet.
   assign edge_issue = running && edges_left && head_here && !hd_req_q
                       && !scoreboard[head_column] && ring_used != 7'd64
+                      && 7'(head_rank) < layer_room
                       && (layer_open || (layer_count != 2'd3 && layer_start_ok));
 
   assign identity_issue = running && !layer_open && layer_start_ok
                           && (!edges_left || (entry_count != '0 && head_position != position));
+
+  assign layer_issued = layer_open ? read_slot - layer_first_slot : 6'd0;
 
   assign layer_begin = identity_issue || (edge_issue && !layer_open);
   assign advance     = identity_issue || (edge_issue && head_last);
@@ -306,6 +316,7 @@ module qldpc_slice
       layer_open      <= 1'b0;
       read_slot       <= '0;
       ring_used       <= '0;
+      layer_room      <= 7'd64;
       pending_records <= '0;
     end else begin
       if (edge_issue) begin
@@ -327,6 +338,14 @@ module qldpc_slice
       end
 
       ring_used       <= edge_issue ? ring_kept + 7'd1 : ring_kept;
+
+      // Slots from the open layer's first slot that no older layer holds.
+      // A layer's slots count as older from its last read on.
+      if (edge_issue && head_last)
+        layer_room <= layer_room + ring_release - 7'(layer_issued) - 7'd1;
+      else
+        layer_room <= layer_room + ring_release;
+
       pending_records <= pending_records + 2'(layer_begin) - 2'(record_loaded);
     end
   end
