@@ -286,3 +286,29 @@ alone, with these findings.
      - minor
      - Sizes corrected from the next synthesis.
      - First synthesis figures in the specification.
+
+Faults found after RTL freeze
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - One slice holds a 64-edge layer at position 1 whose first read
+       (column 1) has write rank 63, after a one-edge layer on column 0 at
+       position 0. The read writes its edge-table entry at slot
+       (1 + 63) mod 64 = 0 over the older layer's entry before that layer's
+       update has read it. The update then writes column 1, column 0's
+       scoreboard bit is never cleared, and the decoder hangs. With two
+       32-edge layers the same overlap loses a write-back instead.
+     - serious
+     - An edge is admitted only while its table entry, the layer's first
+       slot plus its write rank, lies in slots that no older layer holds.
+       The specification states the rule with the slot ring.
+     - Cases ``heavy``, ``overtake`` and ``shuffle`` in run ``cases``.
