@@ -169,7 +169,9 @@ domain must run while its reset is applied.
 =================  ======  =====================================================
 reset              domain  minimum length
 =================  ======  =====================================================
-``rst_n`` low      core    16 cycles of the core clock, once the PLL is locked
+``rst_n`` low      core    16 cycles of the core clock while the PLL is
+                           locked; ``rst_n`` may rise before lock, because the
+                           core stays in reset until the PLL has locked
 ``axi_aresetn``    AXI     16 cycles of ``axi_aclk``
 low
 =================  ======  =====================================================
@@ -177,14 +179,14 @@ low
 The lengths come from the interface specification, Resets, which also gives
 what each reset clears.
 
-The core is also held in reset while the PLL is unlocked. After power-up
-both resets are applied for at least their minimum lengths. In the
-simulation model the PLL locks on the 32nd reference edge after its
+Outside test mode the core is also held in reset while the PLL is unlocked.
+After power-up both resets are applied for at least their minimum lengths. In
+the simulation model the PLL locks on the 32nd reference edge after its
 configuration settles. Software then writes the column map, each slice's
-priors, schedule and edge count, the layer order, the iteration limit and
-the column count, and last sets ``CONTROL.enable``. STATUS bit 1 tells when
-the load path is open. ``tests/gen_cases.py`` and ``model/schedule.py``
-show how a load image is built from a graph.
+priors, schedule and edge count, the layer order, the iteration limit and the
+column count, and last sets ``CONTROL.enable``. STATUS bit 1 tells when the
+load path is open. ``tests/gen_cases.py`` and ``model/schedule.py`` show how a
+load image is built from a graph.
 
 
 Test mode and scan

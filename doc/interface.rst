@@ -77,6 +77,8 @@ Syndrome stream
 
 A window is a frame of beats, one block row each, in row order: beat ``r``
 carries block row ``r``. The frame ends on the beat with ``synd_last`` set.
+Only beats with both ``synd_valid`` and ``synd_ready`` at 1 are taken, and
+``synd_valid`` may fall before its beat is taken.
 
 * A frame of 24 beats is a full window.
 * A frame that ends before 24 beats is a window whose missing rows are zero.
@@ -84,8 +86,10 @@ carries block row ``r``. The frame ends on the beat with ``synd_last`` set.
   ``synd_last``, are taken and dropped.
 
 The syndrome buffer holds two windows. ``synd_ready`` is 0 while both are
-full, while the core is in reset, and for at least one cycle after it. A
-window is decoded only once its frame has ended.
+full, while the core is in reset, and for at least one cycle after it.
+Otherwise it is 1, at the latest one cycle after a buffer is freed. A
+window's buffer is freed when its decode stops, before the first beat of that
+window's correction frame. A window is decoded only once its frame has ended.
 
 
 Correction stream
@@ -110,16 +114,26 @@ AXI4-Lite port
 
 Addresses are byte addresses; the port ignores bits 1:0. Every AXI output
 comes from a flip-flop. The port takes writes and reads in order and answers
-each in the order taken; with ``bready`` (``rready``) held low it accepts up
-to three writes (two reads) before it stops taking more. A master that keeps
-``bready`` high can write every cycle. Writes are applied in the order in
-which they are accepted. A read and a write that are accepted in the same
-cycle are independent; a read of a register that a write changes in the same
-cycle returns the value before the write.
+each in the order taken. With ``bready`` (``rready``) held low it accepts
+three writes (two reads) before it stops taking more, fewer only while a
+write waits for room in the load FIFO or for the settings to be sent again
+after the FIFO reopens. A master that keeps ``bready`` high can write every
+cycle. A read never waits for writes. Its response follows in the cycle
+after it is accepted, behind earlier read responses that wait for
+``rready``.
 
-Register writes honour ``wstrb`` byte by byte. An aperture write must have
-all four strobes set, or it gets SLVERR and is dropped. An aperture read, or
-an access to an address that is not listed, gets SLVERR with data 0.
+Writes are applied in the order in which they are accepted. A read and a
+write that are accepted in the same cycle are independent, and a read of a
+register that a write changes in the same cycle returns the value before the
+write. A read accepted once a write's response has been shown on ``bvalid``
+returns the value after that write. A read accepted earlier may return
+either value.
+
+Register writes honour ``wstrb`` byte by byte. Bits outside a register's
+fields read as 0 and are ignored on writes. A write to ``STATUS`` gets OKAY
+and changes nothing. An aperture write must have all four strobes set, or it
+gets SLVERR and is dropped. An aperture read, or an access to an address
+that is not listed, gets SLVERR with data 0.
 
 Registers
 ~~~~~~~~~
@@ -128,15 +142,22 @@ Registers
 address    name             acc  reset        fields
 =========  ===============  ===  ===========  ============================================
 0x00000    ``CONTROL``      RW   0x0          bit 0 ``enable``: windows are decoded
-0x00004    ``ITER_LIMIT``   RW   0x14         bits 7:0, 1 to 255; a write of 0 stores 1
-0x00008    ``COLUMNS``      RW   0x180        bits 8:0, 1 to 384; a write is clamped to
-                                              that range before it is stored
+0x00004    ``ITER_LIMIT``   RW   0x14         bits 7:0, 1 to 255; a write whose bits 7:0
+                                              are 0 stores 1
+0x00008    ``COLUMNS``      RW   0x180        bits 8:0, 1 to 384; bits 8:0 of the write,
+                                              after ``wstrb``, are clamped to 1 to 384,
+                                              and higher bits are ignored
 0x0000C    ``STATUS``       RO   (state)      bit 0 PLL locked; bit 1 core ready (core out
-                                              of reset and load FIFO open); bit 2 loads
-                                              pending (the FIFO holds writes not yet taken
-                                              by the core)
+                                              of reset and load FIFO open), set at most
+                                              39 cycles of ``axi_aclk`` plus 26 cycles of
+                                              the core clock after a reset ends with the
+                                              PLL locked; bit 2 loads pending (the FIFO
+                                              holds writes not yet taken by the core)
 0x00010    ``PLL_CONFIG``   RW   0x21B        bits 7:0 ``fbdiv``, bits 11:8 ``refdiv``;
-                                              output = 100 MHz x fbdiv / refdiv
+                                              output = 100 MHz x fbdiv / refdiv. The
+                                              output must lie between 100 MHz and
+                                              1.35 GHz. The block works at any such core
+                                              clock with ``axi_aclk`` at 675 or 100 MHz.
 0x00080    ``LAYER_ORDER``  RW   p            24 registers, 4 bytes apart: bits 4:0 give the
  + 4p                                         syndrome row of position p; a value above 23
                                               selects an all-zero row
@@ -145,9 +166,15 @@ address    name             acc  reset        fields
 ``CONTROL``, ``ITER_LIMIT``, ``COLUMNS`` and ``LAYER_ORDER`` are the settings.
 A settings write is passed to the core through the load FIFO, so its response
 can wait while the FIFO is full. The core latches the settings at the start
-of each window: a write during a window applies to the next one. A
-``PLL_CONFIG`` write that changes the value makes the PLL relock, and the core
-is in reset until it has.
+of each window: a write during a window applies to the next one. Without a
+reset in between, a write applies to every window whose last syndrome beat is
+taken after a ``STATUS`` read that was accepted after the write's response
+and returned bit 1 as 1 and bit 2 as 0. A write accepted after a window's
+first correction beat applies only to later windows. Between the two, which
+window it reaches is free.
+
+A ``PLL_CONFIG`` write that changes the value makes the PLL relock, and
+outside test mode the core is in reset until it has.
 
 Apertures
 ~~~~~~~~~
@@ -193,7 +220,9 @@ longest pipeline that the reset must clear, with margin.
 ======================  ===================================================
 reset                   minimum length
 ======================  ===================================================
-``rst_n`` low           16 cycles of the core clock, once the PLL is locked
+``rst_n`` low           16 cycles of the core clock while the PLL is locked;
+                        ``rst_n`` may rise before lock, because the core
+                        stays in reset until the PLL has locked
 ``axi_aresetn`` low     16 cycles of ``axi_aclk``
 ======================  ===================================================
 
@@ -205,27 +234,40 @@ reset, or be dropped; software reloads what it wrote just before a reset.
 Every write answered after the FIFO has reopened is applied, once and in
 order.
 
-==================  =============================  ==============================  ====================================
-event               AXI domain                     load FIFO                       core domain
-==================  =============================  ==============================  ====================================
-``rst_n`` low       registers keep their values;   emptied (queued writes may      sequencer idle, syndrome buffer
-                    aperture writes get SLVERR      be lost); reopens after the     empty, running window and its
-                    until the FIFO reopens          handshake, then the settings    frame abandoned; ``synd_ready`` and
-                                                    are sent again                  ``corr_valid`` 0; memories kept
-``axi_aresetn``     registers to their reset       emptied; reopens after the      a running window goes on with the
-low                 values, PLL configuration to   handshake, then the reset        settings it latched; later windows
-                    1.35 GHz; no transfer taken     values are sent                 use the reset values, so with
-                                                                                    ``enable`` 0 none starts
-loss of lock        as for ``rst_n``               as for ``rst_n``                as for ``rst_n``
-both resets         reset values                   emptied                          as for ``rst_n``
-==================  =============================  ==============================  ====================================
+===================================  ============================  ============================  ===================================
+event                                AXI domain                    load FIFO                     core domain
+===================================  ============================  ============================  ===================================
+``rst_n`` low                        registers keep their values;  emptied (queued writes may    sequencer idle, syndrome buffer
+                                     aperture writes get SLVERR    be lost); reopens after the   empty, running window and its
+                                     until the FIFO reopens        handshake, then the settings  frame abandoned; ``synd_ready`` and
+                                                                   are sent again                ``corr_valid`` 0; memories kept
+``axi_aresetn`` low                  registers to their reset      emptied; reopens after the    a running window goes on with the
+                                     values, PLL configuration to  handshake, then the reset     settings it latched; later windows
+                                     1.35 GHz; no transfer taken   values are sent               use the reset values, so with
+                                                                                                 ``enable`` 0 none starts
+loss of lock (ignored in test mode)  as for ``rst_n``              as for ``rst_n``              as for ``rst_n``
+both resets                          reset values                  emptied                       as for ``rst_n``
+===================================  ============================  ============================  ===================================
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 while the AXI
 domain is in reset, and ``synd_ready`` and ``corr_valid`` are 0 while the
-core is. A transfer offered in the first cycle after a reset ends waits until
-the port is ready and then completes as usual. After an AXI reset the PLL
-relocks only if its configuration had been changed.
+core is. A reset reaches the ports within five cycles of its clock after its
+input falls, and leaves them within five cycles after it rises. A transfer
+offered in the first cycle after a reset ends waits until the port is ready
+and then completes as usual. After an AXI reset the PLL relocks only if its
+configuration had been changed.
+
+The bound on ``STATUS`` bit 1 (Registers) comes from a core reset, the longer
+case. It adds up the reset synchronizer and the core reset register (4 core
+cycles), the core-in-reset flag's synchronizer into the AXI domain and the
+write side's move to a request (4 cycles of ``axi_aclk``, and 2 more core
+cycles where an earlier handshake was still running), the handshake's two
+round trips up to the first push (6 core and 8 ``axi_aclk`` cycles), and the
+resend of 28 words (control, iteration limit, column count, 24 layer order
+entries and a marker) through the 16-word FIFO. Those take 27 cycles of
+``axi_aclk`` to push, plus 14 core cycles for the core to free room for the
+last 12. At 675 MHz and 1.35 GHz the bound is 77 ns.
 
 
 Slice ports

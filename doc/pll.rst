@@ -19,16 +19,20 @@ pin             dir  bits  function
 ``ref_clk``     in   1     reference clock, 100 MHz
 ``cfg_fbdiv``   in   8     feedback divider
 ``cfg_refdiv``  in   4     reference divider
-``clk_out``     out  1     output clock, ``ref_clk`` x fbdiv / refdiv, 50% duty
+``clk_out``     out  1     output clock, ``ref_clk`` x fbdiv / refdiv, 50% duty.
+                           It keeps running while ``locked`` is 0, with no runt
+                           pulse and never faster than 1.35 GHz, because the
+                           core's reset on a loss of lock acts on these edges.
 ``locked``      out  1     the output is at the configured frequency
 ``VDDA``        io   1     analog supply
 ``VSSA``        io   1     analog ground
 ==============  ===  ====  =====================================================
 
-The dividers are quasi-static. They come from the ``PLL_CONFIG`` register,
-and a change holds the core in reset until the PLL has locked again, so no
-core logic times against them. ``locked`` is asynchronous to every clock and
-must pass a synchronizer before it is used.
+The dividers are quasi-static. They come from the ``PLL_CONFIG`` register, and
+a change holds the core in reset until the PLL has locked again (in test mode
+the core runs on ``test_clk`` instead), so no core logic times against them.
+``locked`` is asynchronous to every clock and must pass a synchronizer before
+it is used.
 
 
 Abstract view

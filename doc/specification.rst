@@ -71,7 +71,8 @@ that lane ``k`` holds the posterior of the mechanism joined to check
 2. ``m = min(|Q|, 31)``. Over the edges of the layer, the lane tracks the
    smallest ``m`` (min1), the second smallest (min2), the edge that gave min1,
    the parity of the signs of ``Q`` and the parity of the signs of ``P`` (the
-   hard decisions as read).
+   hard decisions as read). In every layer min1 and min2 start at 31, so a
+   lane with a single edge gets min2 = 31.
 
 Once all edges of the layer have been read, each lane of each edge gets a new
 message:
@@ -588,11 +589,11 @@ through the core test clock mux, which selects ``test_clk`` when
 ``corr_clk``, which the syndrome source and the correction sink use to time
 the streams. The AXI domain runs on ``axi_aclk``.
 
-The core reset is active while ``rst_n`` is low or the PLL is not locked.
-Both are synchronized into the core domain and reach the slices through a
-register. Flip-flops have no asynchronous reset, so every reset acts on a
-clock edge, and each reset's minimum length (interface specification) covers
-its synchronizers and pipelines.
+The core reset is active while ``rst_n`` is low or, outside test mode, while
+the PLL is not locked. Both are synchronized into the core domain and reach
+the slices through a register. Flip-flops have no asynchronous reset, so every
+reset acts on a clock edge, and each reset's minimum length (interface
+specification) covers its synchronizers and pipelines.
 
 Load path
 ~~~~~~~~~
@@ -607,12 +608,13 @@ multiplexer and the decode of a word together took more than a cycle. A
 memory write leaves the FIFO only while no window is running, so it counts
 as pending until it is applied.
 
-A reset of either domain, or a loss of lock, clears both FIFO pointers
-through a request and acknowledge handshake. The write side stays closed
-until both domains have acknowledged. When it opens again, the AXI side first
-sends every setting (control, iteration limit, column count, layer order)
-from its registers, and the core starts no window until it has received them.
-So the core always decodes with the settings that AXI reads back.
+A reset of either domain, or a loss of lock outside test mode, clears both
+FIFO pointers through a request and acknowledge handshake. The write side
+stays closed until both domains have acknowledged. When it opens again, the
+AXI side first sends every setting (control, iteration limit, column count,
+layer order) from its registers, and the core starts no window until it has
+received them. So the core always decodes with the settings that AXI reads
+back.
 
 While the core is in reset, as seen through a synchronizer in the AXI domain,
 an aperture access gets SLVERR at once, so register writes always complete.
