@@ -78,7 +78,8 @@ interface           pins, west to east                                          
 scan                ``scan_out[0:12]``                                          16.380 to 170.172
 correction stream   ``corr_valid``, ``corr_ready`` (in), ``corr_data[0:35]``,   171.708 to 219.132
                     ``corr_clk`` at 195.516, ``corr_data[36:63]``,
-                    ``corr_last``, ``corr_converged``, ``corr_iterations[0:7]``
+                    ``corr_last``, ``corr_converged``,
+                    ``corr_iterations[0:7]``
 scan                ``scan_out[13:24]``                                         233.148 to 374.268
 ==================  ==========================================================  ==================
 
@@ -166,15 +167,14 @@ Both resets are asynchronous and active low, and each enters a three-stage
 synchronizer. The flip-flops have no asynchronous reset, so the clock of a
 domain must run while its reset is applied.
 
-=================  ======  =====================================================
-reset              domain  minimum length
-=================  ======  =====================================================
-``rst_n`` low      core    16 cycles of the core clock while the PLL is
-                           locked; ``rst_n`` may rise before lock, because the
-                           core stays in reset until the PLL has locked
-``axi_aresetn``    AXI     16 cycles of ``axi_aclk``
-low
-=================  ======  =====================================================
+===================  ======  =====================================================
+reset                domain  minimum length
+===================  ======  =====================================================
+``rst_n`` low        core    16 cycles of the core clock while the PLL is
+                             locked; ``rst_n`` may rise before lock, because the
+                             core stays in reset until the PLL has locked
+``axi_aresetn`` low  AXI     16 cycles of ``axi_aclk``
+===================  ======  =====================================================
 
 The lengths come from the interface specification, Resets, which also gives
 what each reset clears.
