@@ -28,7 +28,7 @@ PLL_LEF ?= $(ROOT)/views/core_pll.lef
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 .PHONY: place-slice cts-slice route-slice final-slice place-decoder cts-decoder route-decoder final-decoder \
-  floorplan-slice floorplan-decoder check-floorplan-test require-tools keys-slice keys-decoder \
+  floorplan-slice floorplan-decoder check-floorplan-test check-chains-fault require-tools keys-slice keys-decoder \
   views views-slice views-decoder FORCE
 
 require-tools:
@@ -280,6 +280,23 @@ $(DECODER_PLACED): $(if $(wildcard $(DECODER_RESULTS)/3_place.odb),,FORCE)
 # check_floorplan.py must fail on patched inputs
 check-floorplan-test:
 	$(PYTHON) $(FLOW_DIR)/tests/test_check_floorplan.py
+
+# Its chain items must also fail on damaged copies of both placed DEFs: two
+# links exchanged, a flop left out and a flop on another clock in the slice,
+# and an AXI flop on a core chain, a slice chain left out and a spine flop
+# left out in the decoder. Each copy must miss exactly the item it damages.
+check-chains-fault:
+	test -f $(SLICE_OUT)/layout/placed.def || { echo "no placed slice: run make place-slice"; exit 1; }
+	test -f $(DECODER_OUT)/layout/placed.def || { echo "no placed decoder: run make place-decoder"; exit 1; }
+	status=0; \
+	$(PYTHON) $(FLOW_DIR)/tests/chain_faults.py slice $(SLICE_OUT)/layout/placed.def \
+	  --settings $(SLICE_OUT)/floorplan/settings.json --config $(FLOW_DIR)/slice/config.mk \
+	  --platform $(PLATFORM_DIR) --work $(SLICE_OUT)/layout/chain_faults || status=1; \
+	$(PYTHON) $(FLOW_DIR)/tests/chain_faults.py decoder $(DECODER_OUT)/layout/placed.def \
+	  --settings $(DECODER_OUT)/floorplan/settings.json --config $(FLOW_DIR)/decoder/config.mk \
+	  --platform $(PLATFORM_DIR) --lef $(SLICE_VIEWS)/qldpc_slice.lef --lef $(PLL_LEF) \
+	  --work $(DECODER_OUT)/layout/chain_faults || status=1; \
+	exit $$status
 
 # Decoder clock tree, routing and finishing, as for the slice
 

@@ -5,6 +5,7 @@ import argparse
 import json
 import re
 import sys
+from collections import Counter
 from fnmatch import fnmatchcase
 from pathlib import Path
 
@@ -22,6 +23,12 @@ NORTH_PINS = ["synd_*", "s_axi_*", "ref_clk", "axi_aclk", "test_clk", "rst_n",
 SOUTH_PINS = ["corr_*", "scan_out"]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SKIPPED_CELLS = ("FILLER", "DECAP")
+SLICE_CHAINS = 16
+CORE_CHAINS = 24
+SLICE_CLOCK = "clk"
+TEST_CLOCK = "test_clk"
+AXI_CLOCK = "axi_aclk"
+CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 
 # orientation of a rectangle's size after the DEF orientation
 TURNED = {"E", "W", "FE", "FW"}
@@ -29,21 +36,34 @@ DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
               "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
-def read_lef_sizes(paths):
-    sizes, classes = {}, {}
+def read_lefs(paths):
+    sizes, classes, directions = {}, {}, {}
     for path in paths:
-        name = None
+        name = pin = None
         for line in Path(path).read_text().splitlines():
-            words = line.replace(";", " ").split()
+            words = line.replace(";", " ").replace("\\", "").split()
             if words[:1] == ["MACRO"]:
-                name = words[1]
+                name, pin = words[1], None
+                directions[name] = {}
+            elif name and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif pin and words[:1] == ["DIRECTION"]:
+                directions[name][pin] = words[1]
+            elif pin and words[:2] == ["END", pin]:
+                pin = None
             elif name and words[:1] == ["SIZE"]:
                 sizes[name] = (float(words[1]), float(words[3]))
             elif name and words[:1] == ["CLASS"] and name not in classes:
                 classes[name] = " ".join(words[1:])
             elif name and words[:2] == ["END", name]:
                 name = None
-    return sizes, classes
+    return sizes, classes, directions
+
+
+def level_lefs(platform, extra):
+    folder = Path(platform) / "lef"
+    return (sorted(folder.glob("asap7sc7p5t_28_*_1x_*.lef")) + sorted(folder.glob("fake*.lef"))
+            + [Path(path) for path in extra])
 
 
 def read_def(path):
@@ -75,11 +95,13 @@ def read_def(path):
         if not match:
             continue
         use = re.search(r"\+\s+USE\s+(\w+)", record)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", record)
         layer = re.search(r"\+\s+LAYER\s+(\S+)", record)
         place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", record)
         pins.append({
             "name": match.group(1).replace("\\", ""),
             "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else None,
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None})
@@ -92,7 +114,25 @@ def read_def(path):
         for rect in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                                record):
             blockages.append(([int(v) / units for v in rect], soft))
-    return {"die": die, "components": components, "pins": pins, "blockages": blockages}
+
+    # connections only, up to the first option of each net
+    declared = re.search(r"^NETS\s+(\d+)\s*;", text, re.M)
+    nets, unread = {}, []
+    for record in section("NETS").split(";"):
+        record = record.strip()
+        if not record:
+            continue
+        match = re.match(r"-\s+(\S+)(.*)", record, re.S)
+        if not match:
+            unread.append(record[:60])
+            continue
+        connections = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
+        nets[match.group(1).replace("\\", "")] = [
+            (instance.replace("\\", ""), pin.replace("\\", ""))
+            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
+    return {"die": die, "components": components, "pins": pins, "blockages": blockages,
+            "nets": nets, "nets_declared": int(declared.group(1)) if declared else None,
+            "nets_unread": unread}
 
 
 def read_config(path):
@@ -163,7 +203,165 @@ def check_common(report, design, sizes, classes, config, layers):
     return macros
 
 
-def check_slice(report, design, settings, sizes, classes, config, finished):
+# Scan chains
+
+def base_cell(master):
+    return CELL_SUFFIX.sub("", master)
+
+
+class Wiring:
+    """Each net's drivers and each pin's net, by the pin directions in the LEFs."""
+
+    def __init__(self, design, directions):
+        self.masters = {c["name"]: c["master"] for c in design["components"]}
+        port_directions = {p["name"]: p["direction"] for p in design["pins"]}
+        self.pin_net = {}
+        self.inputs = {}
+        self.drivers = {}
+        self.port_net = {}
+        self.unknown = []
+        self.roots = {}
+        for net, connections in design["nets"].items():
+            for instance, pin in connections:
+                if instance == "PIN":
+                    self.port_net[pin] = net
+                    direction = port_directions.get(pin)
+                    driving = direction == "INPUT"
+                else:
+                    direction = directions.get(self.masters.get(instance), {}).get(pin)
+                    driving = direction == "OUTPUT"
+                    self.pin_net[instance, pin] = net
+                    if direction == "INPUT":
+                        self.inputs.setdefault(instance, []).append(net)
+                if direction is None:
+                    self.unknown.append(f"{instance}/{pin}")
+                if driving:
+                    self.drivers.setdefault(net, []).append((instance, pin))
+
+    def clock_root(self, net):
+        """Port or instance at the root of a clock net, through buffers and clock gates."""
+        start = net
+        root = "too deep"
+        for _ in range(64):
+            if net is None:
+                root = "an open pin"
+                break
+            if net in self.roots:
+                root = self.roots[net]
+                break
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                root = f"{len(drivers)} drivers of {net}"
+                break
+            instance, pin = drivers[0]
+            if instance == "PIN":
+                root = pin
+                break
+            base = base_cell(self.masters[instance])
+            if base.startswith(("BUF", "HB", "INV", "CKINV")):
+                net = self.pin_net.get((instance, "A"))
+            elif base.startswith("ICG"):
+                net = self.pin_net.get((instance, "CLK"))
+            else:
+                root = instance
+                break
+        self.roots[start] = root
+        return root
+
+    def fed_from(self, instance, port):
+        return any(self.clock_root(net) == port for net in self.inputs.get(instance, []))
+
+
+class Chain:
+    def __init__(self, index):
+        self.index = index
+        self.flops = []
+        self.segments = []
+        self.roots = set()
+        self.error = None
+
+
+def scan_port(base, chains, index):
+    return base if chains == 1 else f"{base}[{index}]"
+
+
+def trace_chain(wiring, index, chains):
+    """Walk back from scan_out through flops, buffers and slice chains to scan_in."""
+    chain = Chain(index)
+    net = wiring.port_net.get(scan_port("scan_out", chains, index))
+    seen = set()
+    while chain.error is None:
+        if net is None:
+            chain.error = f"open after {len(chain.flops)} flops"
+            break
+        if net in seen:
+            chain.error = f"loop at {net}"
+            break
+        seen.add(net)
+        drivers = wiring.drivers.get(net, [])
+        if len(drivers) != 1:
+            chain.error = f"{net} has {len(drivers)} drivers"
+            break
+        instance, pin = drivers[0]
+        if instance == "PIN":
+            expected = scan_port("scan_in", chains, index)
+            if pin != expected:
+                chain.error = f"reaches {pin}"
+            break
+        master = wiring.masters[instance]
+        base = base_cell(master)
+        slice_bit = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+        if base.startswith("SDF"):
+            chain.flops.append(instance)
+            chain.roots.add(wiring.clock_root(wiring.pin_net.get((instance, "CLK"))))
+            net = wiring.pin_net.get((instance, "SI"))
+        elif base.startswith(("BUF", "HB", "INV", "CKINV")):
+            net = wiring.pin_net.get((instance, "A"))
+        elif master == "qldpc_slice" and slice_bit:
+            chain.segments.append((instance, int(slice_bit.group(1))))
+            chain.roots.add(wiring.clock_root(wiring.pin_net.get((instance, SLICE_CLOCK))))
+            net = wiring.pin_net.get((instance, f"scan_in[{slice_bit.group(1)}]"))
+        else:
+            chain.error = f"{net} is driven by {instance} ({master})"
+    return chain
+
+
+def check_chains(report, design, directions, expected, label):
+    wiring = Wiring(design, directions)
+    declared, unread = design["nets_declared"], design["nets_unread"]
+    report.item("nets read, pin directions known",
+                declared is not None and declared == len(design["nets"]) and not unread
+                and not wiring.unknown,
+                f"{len(design['nets'])} of {declared} nets, {len(unread)} records unread, "
+                f"{len(wiring.unknown)} pins of unknown direction {wiring.unknown[:3]}")
+
+    ports = {base: [p["name"] for p in design["pins"] if re.fullmatch(rf"{base}(\[\d+\])?", p["name"])]
+             for base in ("scan_in", "scan_out")}
+    counts = f"{len(ports['scan_in'])} scan_in and {len(ports['scan_out'])} scan_out bits"
+    report.item(label, len(ports["scan_in"]) == len(ports["scan_out"]) == expected, counts)
+
+    chains = [trace_chain(wiring, index, len(ports["scan_out"])) for index in range(len(ports["scan_out"]))]
+    broken = [f"{chain.index} {chain.error}" for chain in chains if chain.error]
+    lengths = [len(chain.flops) for chain in chains] or [0]
+    segments = [len(chain.segments) for chain in chains] or [0]
+    through = f" and {min(segments)} to {max(segments)} slice chains" if max(segments) else ""
+    report.item("chains from scan_in to scan_out", chains and not broken,
+                f"{len(chains) - len(broken)} of {len(chains)} whole, {min(lengths)} to {max(lengths)} "
+                f"flops{through} on each, {broken[:2]}")
+
+    storage = [c for c in design["components"] if base_cell(c["master"]).startswith(("SDF", "DFF", "DHL", "DLL"))]
+    scan = {c["name"] for c in storage if c["master"].startswith("SDF")}
+    plain = [c["name"] for c in storage if not c["master"].startswith("SDF")]
+    placed = Counter(flop for chain in chains for flop in chain.flops)
+    left_off = sorted(scan - set(placed))
+    twice = [flop for flop, times in placed.items() if times > 1]
+    report.item("every scan flop on one chain", scan and not left_off and not twice and not plain,
+                f"{len(scan)} scan flops, {len(left_off)} on no chain {left_off[:2]}, {len(twice)} on two, "
+                f"{len(plain)} without scan {plain[:2]}")
+    return wiring, chains
+
+
+def check_slice(report, design, settings, sizes, classes, directions, config, finished):
     macros = check_common(report, design, sizes, classes, config, SLICE_LAYERS)
     die = design["die"]
     core = settings["core"]
@@ -224,8 +422,14 @@ def check_slice(report, design, settings, sizes, classes, config, finished):
     report.item("lane k pins at lane k's height", not strays,
                 f"{len(strays)} lmin/gmin bits outside their lane {strays[:3]}")
 
+    # scan chains
+    _, chains = check_chains(report, design, directions, SLICE_CHAINS, f"{SLICE_CHAINS} scan chains")
+    astray = [f"{chain.index} {sorted(chain.roots)}" for chain in chains if chain.roots != {SLICE_CLOCK}]
+    report.item(f"chains clocked from {SLICE_CLOCK} alone", chains and not astray,
+                f"{len(astray)} chains on another clock {astray[:2]}")
 
-def check_decoder(report, design, settings, sizes, classes, config):
+
+def check_decoder(report, design, settings, sizes, classes, directions, config):
     macros = check_common(report, design, sizes, classes, config, DECODER_LAYERS)
     die = design["die"]
 
@@ -275,6 +479,31 @@ def check_decoder(report, design, settings, sizes, classes, config):
         report.item(f"{side} pins", wanted and not astray,
                     f"{len(wanted)} pins, {len(astray)} elsewhere {astray[:3]}")
 
+    # scan chains: the core's on the test clock mux, one AXI chain last
+    wiring, chains = check_chains(report, design, directions, CORE_CHAINS + 1,
+                                  f"{CORE_CHAINS} core and 1 AXI scan chains")
+    core, axi = chains[:CORE_CHAINS], chains[CORE_CHAINS:]
+    core_roots = set().union(*(chain.roots for chain in core))
+    mux = next(iter(core_roots)) if len(core_roots) == 1 else None
+    through_test = mux in wiring.masters and wiring.fed_from(mux, TEST_CLOCK)
+    mixed = [chain.index for chain in core if len(chain.roots) != 1]
+    report.item("core chains on the test clock mux", len(core) == CORE_CHAINS and through_test,
+                f"roots {sorted(core_roots)[:3]}, "
+                + (f"{TEST_CLOCK} {'feeds' if through_test else 'does not feed'} it" if mux else "not one root")
+                + f", {len(mixed)} chains on several clocks {mixed[:3]}")
+    axi_roots = sorted(axi[0].roots) if axi else []
+    report.item(f"AXI chain on {AXI_CLOCK}", len(axi) == 1 and axi_roots == [AXI_CLOCK],
+                f"chain {CORE_CHAINS}, roots {axi_roots[:3]}")
+
+    slices = sorted(name for name, master in wiring.masters.items() if master == "qldpc_slice")
+    wanted = {(name, bit) for name in slices for bit in range(SLICE_CHAINS)}
+    joined = Counter(segment for chain in chains for segment in chain.segments)
+    left_out = sorted(wanted - set(joined))
+    twice = [segment for segment, times in joined.items() if times > 1]
+    report.item("every slice chain on one chain", wanted and not left_out and not twice,
+                f"{len(wanted) - len(left_out)} of {len(wanted)} joined, {left_out[:2]} left out, "
+                f"{len(twice)} on two")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -288,10 +517,7 @@ def main():
                         help="judge the slice's utilization as finished, not as placed")
     args = parser.parse_args()
 
-    platform = Path(args.platform)
-    lefs = sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_*.lef"))
-    lefs += sorted((platform / "lef").glob("fake*.lef")) + [Path(p) for p in args.lef]
-    sizes, classes = read_lef_sizes(lefs)
+    sizes, classes, directions = read_lefs(level_lefs(args.platform, args.lef))
     settings = json.loads(Path(args.settings).read_text())
     config = read_config(args.config)
     design = read_def(args.def_file)
@@ -299,9 +525,9 @@ def main():
     report = Report()
     print(f"floorplan check of {args.def_file}")
     if args.level == "slice":
-        check_slice(report, design, settings, sizes, classes, config, args.finished)
+        check_slice(report, design, settings, sizes, classes, directions, config, args.finished)
     else:
-        check_decoder(report, design, settings, sizes, classes, config)
+        check_decoder(report, design, settings, sizes, classes, directions, config)
     print(f"{report.misses} missed" if report.misses else "all items met")
     return 1 if report.misses else 0
 
