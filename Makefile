@@ -53,7 +53,7 @@ DECODER_STAMP := $(DECODER_SYNTH)/inputs.$(DECODER_KEY)
 .PHONY: synth synth-slice synth-decoder \
   early early-slice early-decoder bench place-slice route-slice final-slice place-decoder \
   route-decoder final-decoder equiv-final signoff signoff-slice signoff-decoder own-checks views slice-power \
-  ci test-model check-floorplan clean FORCE
+  ci test-model check-floorplan check-chains clean FORCE
 
 # Synthesis
 
@@ -135,7 +135,7 @@ route-decoder final-decoder: synth-decoder
 # views are left out, and the equivalence proof takes the finished netlist
 # of each level.
 CI_STEPS := test-model bench synth place-slice final-slice place-decoder early route-decoder \
-  final-decoder check-floorplan equiv-final xcheck
+  final-decoder check-floorplan check-chains equiv-final xcheck
 
 ci:
 	passed=0; failed=0; \
@@ -151,6 +151,12 @@ test-model:
 
 check-floorplan:
 	$(MAKE) -C flow check-floorplan-test
+
+# The floorplan check in each placement step also traces that level's scan
+# chains, and this step shows that its chain items fail on damaged copies of
+# the placed DEFs.
+check-chains:
+	$(MAKE) -C flow check-chains-fault
 
 SLICE_FINAL_NETLIST := $(BUILD)/slice/layout/work/results/asap7/slice/base/6_final.v
 DECODER_FINAL_NETLIST := $(BUILD)/decoder/layout/work/results/asap7/decoder/base/6_final.v

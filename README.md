@@ -148,8 +148,13 @@ lock,design,bench,mutants,coverage` at both levels, synthesis and the flow
 at full size through routing, the timing ECO and GDS at both levels,
 `signoff run --early` on each level's placed DEF, the floorplan check, the
 equivalence proof of the finished netlist of each level, and the
-four-state reset check. A router violation or negative slack after routing
-fails it unless `signoff/pending` lists that level's routing or slack.
+four-state reset check. The floorplan check of each placed level also
+traces its scan chains (16 in the slice, 24 core chains and the AXI chain at
+the top) from `scan_in` to `scan_out` of the same bit, each on one clock
+root, with no scan flop or slice chain left off, and a step of its own shows
+those items failing on damaged copies of both placed DEFs. A router
+violation or negative slack after routing fails it unless `signoff/pending`
+lists that level's routing or slack.
 `.ci/run` installs what it needs and calls it. On the quiet machine, the
 landing run of commit d8cdb9c took 31 minutes (1,872 s). On the present
 machine a fresh clone of commit 84961cf, which holds the clock ECO and the
