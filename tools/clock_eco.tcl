@@ -59,7 +59,18 @@ proc cell_pin {cell name} {
   get_pins -quiet -of_objects $cell -filter "lib_pin_name == $name"
 }
 
+proc wire_length {net} {
+  set wire [[[ord::get_db_block] findNet [get_full_name $net]] getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  expr {[$wire getLength] / 1000.0}
+}
+
 # A padding buffer stands between two buffers on nets with no other load.
+# Taking one out joins its two nets, so a repeater of the trunk, whose nets
+# are long, is left in: on decoder-62, taking out a BUFx12f between nets
+# of 128 and 112 um made the south row 19 ps later.
 proc padding_buffer {cell} {
   if {![string match BUF* [get_property $cell ref_name]]} {
     return 0
@@ -69,26 +80,39 @@ proc padding_buffer {cell} {
   if {[net_loads $input] != 1 || [net_loads $output] != 1} {
     return 0
   }
+  if {[wire_length $input] + [wire_length $output] > $::env(CLOCK_ECO_JOINED_WIRE)} {
+    return 0
+  }
   set driver [driver_cell $input]
   expr {$driver ne "" && [string match BUF* [get_property $driver ref_name]]}
 }
 
 # Insertion delay
 # Each round takes out the padding buffer nearest to the latest register.
-for {set round 0} {$round < $::env(CLOCK_ECO_ROUNDS)} {incr round} {
+proc latest_register {} {
   set latest ""
   set latest_insertion 0
-  foreach pin $clock_pins {
+  foreach pin $::clock_pins {
     set value [insertion $pin]
     if {$latest eq "" || $value > $latest_insertion} {
       set latest $pin
       set latest_insertion $value
     }
   }
+  list $latest $latest_insertion
+}
+
+for {set round 0} {$round < $::env(CLOCK_ECO_ROUNDS)} {incr round} {
+  lassign [latest_register] latest latest_insertion
   puts [format "clock eco: insertion %.1f ps at %s" $latest_insertion [get_full_name $latest]]
   if {$latest_insertion <= $insertion_limit} {
     break
   }
+  if {$round > 0 && $latest_insertion >= $last_insertion} {
+    puts "clock eco: the last buffer taken out gained nothing, so no more are"
+    break
+  }
+  set last_insertion $latest_insertion
 
   set padding ""
   set net [get_nets -of_objects $latest]
@@ -119,6 +143,8 @@ for {set round 0} {$round < $::env(CLOCK_ECO_ROUNDS)} {incr round} {
   puts "clock eco: [follow_edits -detailed -extract_args $rules]"
   extract_parasitics {*}$rules -for_timing
 }
+lassign [latest_register] latest latest_insertion
+puts [format "clock eco: insertion %.1f ps at %s after the ECO" $latest_insertion [get_full_name $latest]]
 
 # Port registers
 # Registers on the paths of the stream and core scan ports, with the
