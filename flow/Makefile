@@ -88,6 +88,16 @@ SLICE_MACRO_LEFS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 # slice worse.
 SLICE_ECO_SETUP_MARGIN ?= 10
 SLICE_ECO_HOLD_MARGIN ?= 10
+
+# A clock slew ECO runs on each routed level ahead of its timing ECO. Sign-off
+# allows 60 ps at every clock pin at the typical corner, which is about 72 ps
+# at the slow corner (slice-50 read 89.8 and 75.2 ps on one pin), so the ECO
+# holds the slow corner to 65 ps.
+CLOCK_SLEW_LIMIT ?= 65
+CLOCK_SLEW_CELL ?= BUFx12f_ASAP7_75t_SL
+CLOCK_SLEW_LOAD_CELL ?= BUFx4f_ASAP7_75t_SL
+CLOCK_SLEW = CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SLEW_CELL=$(CLOCK_SLEW_CELL) \
+  CLOCK_SLEW_LOAD_CELL=$(CLOCK_SLEW_LOAD_CELL)
 SLICE_ECO = cd $(SLICE_OUT)/layout && RESULTS=$(SLICE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_DIR=$(FLOW_DIR) ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
   MACRO_LIBS="$(SLICE_MACRO_LIBS)" DONT_USE_CELLS="$(DONT_USE)" OMP_NUM_THREADS=$(PNR_THREADS)
@@ -99,7 +109,7 @@ SLICE_PLACE_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(FLOW_DIR)/slice/config.mk \
 SLICE_PLACE_KEY := $(call layout_key,$(SLICE_PLACE_INPUTS),$(FLOW_SETTINGS))
 SLICE_CTS_KEY := $(call layout_key,,cts $(SLICE_PLACE_KEY))
 SLICE_GRT_KEY := $(call layout_key,,grt $(SLICE_CTS_KEY))
-SLICE_ROUTE_KEY := $(call layout_key,$(ROUTE_ECO_TCL_slice),route $(SLICE_GRT_KEY) $(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN))
+SLICE_ROUTE_KEY := $(call layout_key,$(CLOCK_SLEW_ECO_TCL) $(ROUTE_ECO_TCL_slice),route $(SLICE_GRT_KEY) $(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN) $(CLOCK_SLEW))
 SLICE_FINAL_KEY := $(call layout_key,,final $(SLICE_ROUTE_KEY))
 SLICE_PLACED = $(SLICE_KEYS)/place.$(SLICE_PLACE_KEY)
 SLICE_CTS_DONE = $(SLICE_KEYS)/cts.$(SLICE_CTS_KEY)
@@ -172,6 +182,7 @@ $(SLICE_ROUTED): $(SLICE_GRT_DONE) $(if $(wildcard $(SLICE_RESULTS)/5_route.odb)
 	rm -f $(SLICE_KEYS)/{route,final}.*
 	$(SLICE_LATE_FLOW) do-5_2_route
 	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_before_eco.odb
+	$(SLICE_ECO) $(CLOCK_SLEW) $(PNR_EXE) -exit $(CLOCK_SLEW_ECO_TCL) 2>&1 | tee clock_slew_eco.log
 	$(SLICE_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_slice) 2>&1 | tee route_eco.log
 	$(SLICE_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(SLICE_REPORT) STAGE=route $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee route_report.log
@@ -357,20 +368,24 @@ DECODER_ECO = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DI
 # clocked more than CLOCK_ECO_PORT_WINDOW before the register mean, against
 # sign-off's bound of 5% of the period (37 ps). A BUFx2 gave 45 ps but left
 # 105.6 ps of slew on 21 registers at the slow corner and 69.1 ps at the
-# typical one, over sign-off's 60 ps (decoder-60).
+# typical one, over sign-off's 60 ps (decoder-60). A padding buffer whose two
+# nets hold more than CLOCK_ECO_JOINED_WIRE um stays in, because joining a
+# trunk's nets of 128 and 112 um made the south row 19 ps later (decoder-62).
 CLOCK_ECO_INSERTION ?= 630
 CLOCK_ECO_ROUNDS ?= 4
 CLOCK_ECO_PORT_WINDOW ?= 20
 CLOCK_ECO_DELAY_CELL ?= BUFx4f_ASAP7_75t_R
+CLOCK_ECO_JOINED_WIRE ?= 150
 CLOCK_ECO_PORTS = synd_valid synd_ready synd_data* synd_last corr_valid corr_ready corr_data* corr_last \
   corr_converged corr_iterations* scan_in* scan_out*
 CLOCK_ECO = CLOCK_ECO_SOURCE=u_pll/clk_out CLOCK_ECO_INSERTION=$(CLOCK_ECO_INSERTION) \
   CLOCK_ECO_ROUNDS=$(CLOCK_ECO_ROUNDS) CLOCK_ECO_PORT_WINDOW=$(CLOCK_ECO_PORT_WINDOW) \
-  CLOCK_ECO_DELAY_CELL=$(CLOCK_ECO_DELAY_CELL) CLOCK_ECO_PORTS="$(CLOCK_ECO_PORTS)"
+  CLOCK_ECO_DELAY_CELL=$(CLOCK_ECO_DELAY_CELL) CLOCK_ECO_JOINED_WIRE=$(CLOCK_ECO_JOINED_WIRE) \
+  CLOCK_ECO_PORTS="$(CLOCK_ECO_PORTS)"
 
-DECODER_ROUTE_INPUTS = $(CLOCK_ECO_TCL_decoder) $(ROUTE_ECO_TCL_decoder) $(ECO_SCAN_SDC)
+DECODER_ROUTE_INPUTS = $(CLOCK_ECO_TCL_decoder) $(CLOCK_SLEW_ECO_TCL) $(ROUTE_ECO_TCL_decoder) $(ECO_SCAN_SDC)
 DECODER_FINAL_INPUTS = $(SLICE_GDS)
-DECODER_ROUTE_KEY := $(call layout_key,$(DECODER_ROUTE_INPUTS),route $(DECODER_GRT_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SCAN_HOLD_MARGIN) $(CLOCK_ECO))
+DECODER_ROUTE_KEY := $(call layout_key,$(DECODER_ROUTE_INPUTS),route $(DECODER_GRT_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SCAN_HOLD_MARGIN) $(CLOCK_ECO) $(CLOCK_SLEW))
 DECODER_FINAL_KEY := $(call layout_key,$(DECODER_FINAL_INPUTS),final $(DECODER_ROUTE_KEY))
 DECODER_ROUTED = $(DECODER_KEYS)/route.$(DECODER_ROUTE_KEY)
 DECODER_FINISHED = $(DECODER_KEYS)/final.$(DECODER_FINAL_KEY)
@@ -380,6 +395,7 @@ $(DECODER_ROUTED): $(DECODER_GRT_DONE) $(if $(wildcard $(DECODER_RESULTS)/5_rout
 	$(DECODER_LATE_FLOW) do-5_2_route
 	cp $(DECODER_RESULTS)/5_2_route.odb $(DECODER_RESULTS)/5_2_route_before_eco.odb
 	$(DECODER_ECO) $(CLOCK_ECO) $(PNR_EXE) -exit $(CLOCK_ECO_TCL_decoder) 2>&1 | tee clock_eco.log
+	$(DECODER_ECO) ECO_MODE=func $(CLOCK_SLEW) $(PNR_EXE) -exit $(CLOCK_SLEW_ECO_TCL) 2>&1 | tee clock_slew_eco.log
 	$(DECODER_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_func.log
 	$(DECODER_ECO) ECO_MODE=shift ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_shift.log
 	$(DECODER_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_func2.log
