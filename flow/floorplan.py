@@ -19,6 +19,11 @@ UTILIZATION = 0.62
 # the outline is sized for the target on the finished slice.
 LAYOUT_GROWTH = 1.16
 
+# The slice's core width, fixed at RTL freeze (a die of 134.298 x 272.430 um).
+# A later netlist is placed in this core, so its utilization moves a little
+# instead of the outline.
+FROZEN_SLICE_CORE_WIDTH = 132.138
+
 # die margin around the core, on the site and row grid
 MARGIN_X = 20 * SITE_WIDTH
 MARGIN_Y = 4 * ROW_HEIGHT
@@ -526,6 +531,10 @@ def slice_floorplan(args):
     slab1 = snap_up(max(slab_min, prior_low[0] - 2 * rf_width), SITE_WIDTH)
     slab2 = slab_min
     core_width = max(core_width, round(4 * rf_width + slab1 + slab2 + 2 * slab_min, 4))
+    if abs(core_width / FROZEN_SLICE_CORE_WIDTH - 1) > 0.01:
+        sys.exit(f"floorplan: the slice needs a core {core_width} um wide at {UTILIZATION:.0%}, "
+                 f"more than 1% off the frozen {FROZEN_SLICE_CORE_WIDTH} um")
+    core_width = FROZEN_SLICE_CORE_WIDTH
     taps = tap_area(core_width, core_height, sizes, 5)
     utilization = (cells + macros + taps) / (core_width * core_height)
     finished = (LAYOUT_GROWTH * cells + macros + taps) / (core_width * core_height)
