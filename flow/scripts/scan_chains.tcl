@@ -89,6 +89,54 @@ proc scan_drive_port {block chains index net} {
   }
 }
 
+proc scan_is_sync {member patterns} {
+  if {[llength $member] != 1} {
+    return 0
+  }
+  set name [string map {\\ {}} [$member getName]]
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Members are flops, or {slice bit} pairs for a slice chain. A synchronizer's
+# first stage that a slice chain follows moves to just ahead of the next flop
+# that is no first stage, or ahead of the one before it if none follows.
+proc scan_sync_before_flop {members patterns} {
+  for {set i 0} {$i < [llength $members] - 1} {incr i} {
+    set member [lindex $members $i]
+    if {![scan_is_sync $member $patterns] || [llength [lindex $members [expr {$i + 1}]]] == 1} {
+      continue
+    }
+    set rest [lreplace $members $i $i]
+    set target -1
+    for {set j $i} {$j < [llength $rest]} {incr j} {
+      set next [lindex $rest $j]
+      if {[llength $next] == 1 && ![scan_is_sync $next $patterns]} {
+        set target $j
+        break
+      }
+    }
+    if {$target < 0} {
+      for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+        set next [lindex $rest $j]
+        if {[llength $next] == 1 && ![scan_is_sync $next $patterns]} {
+          set target $j
+          break
+        }
+      }
+    }
+    if {$target < 0} {
+      error "scan stitch: no flop to follow [$member getName]"
+    }
+    set members [linsert $rest $target $member]
+  }
+  return $members
+}
+
 proc scan_avoid_sync_end {members patterns} {
   for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
     set name [string map {\\ {}} [[lindex $members $i] getName]]

@@ -82,6 +82,7 @@ proc scan_stitch_decoder {} {
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set previous [scan_bit_net $block scan_in $chains $chain]
     set last_flop ""
+    set chain_members {}
     for {set row 0} {$row < $rows} {incr row} {
       set band [expr {[dict exists $bands $row] ? [dict get $bands $row] : {}}]
       set band [lsort -integer -index 0 $band]
@@ -110,25 +111,32 @@ proc scan_stitch_decoder {} {
       foreach stop $stops {
         lappend members [lindex $stop 1]
       }
+      lappend chain_members {*}$members
+    }
 
-      foreach member $members {
-        if {[llength $member] == 1} {
-          [$member findITerm SI] connect $previous
-          set previous [scan_output_net $block $member]
-          set last_flop [$member getName]
-          incr count
-          continue
-        }
-        lassign $member slice bit
-        scan_connect_pin [$slice findITerm "scan_in\[$bit\]"] $previous
-        set output [$slice findITerm "scan_out\[$bit\]"]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-          set previous [odb::dbNet_create $block "scan_[$slice getName]_out_$bit"]
-          $output connect $previous
-        }
-        set last_flop ""
+    # A slice's scan_in is a pin of a hardened block, which the crossing
+    # check can't see is read only in shift. A synchronizer's first stage
+    # followed by one would feed a second load, so it moves to just ahead of
+    # the next flop of the chain.
+    set chain_members [scan_sync_before_flop $chain_members [scan_sync_patterns]]
+
+    foreach member $chain_members {
+      if {[llength $member] == 1} {
+        [$member findITerm SI] connect $previous
+        set previous [scan_output_net $block $member]
+        set last_flop [$member getName]
+        incr count
+        continue
       }
+      lassign $member slice bit
+      scan_connect_pin [$slice findITerm "scan_in\[$bit\]"] $previous
+      set output [$slice findITerm "scan_out\[$bit\]"]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_[$slice getName]_out_$bit"]
+        $output connect $previous
+      }
+      set last_flop ""
     }
     foreach pattern [scan_sync_patterns] {
       if {$last_flop ne "" && [string match $pattern $last_flop]} {
