@@ -4,7 +4,7 @@ Integration notes
 The controller carries four decoders, one for each group of logical
 patches, and each is the same hardened block, ``qldpc_decoder``. These notes
 give the chip team what it needs to place and connect one. Positions and
-counts are read from the finished layout of the closing run, decoder-61
+counts are read from the finished layout of the closing run, decoder-64
 (``final.def`` and ``final.gds``), unless a table names another source. Coordinates are in
 um from the block's south-west corner.
 
@@ -195,12 +195,12 @@ Test mode and scan
 ``test_mode`` is static. At 1 the core runs on ``test_clk`` through the core
 test clock mux and the PLL is bypassed, and ``scan_en`` selects shift. The
 two test clocks stay asynchronous to each other. The chain lengths below are
-from the own scan shift check on the finished decoder-61.
+from the own scan shift check on the finished decoder-64.
 
 ==========  ======  ==================  ==========================================
 chains      count   shift clock         flops in a chain
 ==========  ======  ==================  ==========================================
-0 to 23     24      ``test_clk``        5,572 to 5,575, each through four slice
+0 to 23     24      ``test_clk``        5,574 to 5,579, each through four slice
                                         chains
 24          1       ``axi_aclk``        1,142
 ==========  ======  ==================  ==========================================
@@ -208,7 +208,8 @@ chains      count   shift clock         flops in a chain
 Every chain enters on ``scan_in`` on the north edge and leaves on
 ``scan_out`` on the south edge. A core chain takes its share of the spine's
 flops row by row from north to south, and enters each slice chain of its
-row where that chain's pins lie. 134,914 flip-flops are on chains.
+row where that chain's pins lie. A synchronizer's first stage is never
+followed by a slice chain. 134,956 flip-flops are on chains.
 
 
 At the boundary
@@ -274,7 +275,7 @@ to 440 um from the outer rows' pins. In the shift and capture modes
 every port keeps 60% of the 10 ns ``test_clk`` period, and hold has no
 outside delay at any port.
 
-Flat timing of the closing run (decoder-61 on slice-49) measures each
+Flat timing of the closing run (decoder-64 on slice-51) measures each
 interface at the slice's pins. The figure is the delay that the top takes
 there, in the same terms as the budget, and the slacks are the worst
 through the interface's pins (setup at the slow corner, hold at the fast
@@ -283,24 +284,25 @@ one). Clock is ``core_clk`` in func mode.
 =========  =====  ======  ===========  ===========  =====  =====
 interface  dir    budget  figure slow  figure fast  setup  hold
 =========  =====  ======  ===========  ===========  =====  =====
-``lmin_``  in     444.42  246.5        128.9        220.7  81.5
-``lmin_``  out    515     494.9        272.2        45.2   10.3
-``gmin_``  in     444.42  435.7        271.0        51.7   66.7
-``ld_``    in     444.42  333.2        224.5        153.4  79.6
-``ctl_``   in     444.42  285.3        134.6        214.8  87.9
-``sts_``   out    444.42  375.1        196.3        90.6   22.2
-``hd_``    in     444.42  284.2        137.8        209.6  88.9
-``hd_``    out    480     443.4        260.2        68.5   18.1
-``scan_``  in     444.42  339.2        266.1        165.0  62.5
-``scan_``  out    444.42  338.1        220.8        197.4  10.2
+``lmin_``  in     444.42  243.0        123.2        276.6  93.2
+``lmin_``  out    515     488.6        281.0        42.0   10.2
+``gmin_``  in     444.42  429.4        258.4        91.3   71.3
+``ld_``    in     444.42  405.9        250.2        136.0  74.1
+``ctl_``   in     444.42  270.7        136.9        217.0  103.6
+``sts_``   out    444.42  432.1        237.2        60.8   24.8
+``hd_``    in     444.42  306.9        156.8        158.3  68.1
+``hd_``    out    480     432.1        273.5        67.9   10.3
+``scan_``  in     444.42  329.7        258.4        155.8  68.9
+``scan_``  out    444.42  324.2        233.8        200.9  10.7
 =========  =====  ======  ===========  ===========  =====  =====
 
 All figures are in ps. ``rst`` and ``slice_id`` keep 60%. Every interface
-is within its budget. The ``gmin_`` inputs come closest (8.7 ps left), on
-the tag bits, where one broadcast tag register of a row drives the tag
-pins of both its slices. The ``scan_`` outputs read 450.7 ps on decoder-57, when a
-slice chain could lead a row pitch to the next flop; the stitch now enters
-each slice chain where its pins lie.
+is within its budget. The ``sts_`` outputs (12.3 ps left) and the ``gmin_``
+inputs (15.0 ps left, on the tag bits, where one broadcast tag register of
+a row drives the tag pins of both its slices) come closest. The ``scan_``
+outputs read 450.7 ps on decoder-57, when a slice chain could lead a row
+pitch to the next flop; the stitch now enters each slice chain where its
+pins lie.
 
 
 Flat timing
@@ -328,26 +330,26 @@ at the slow and fast corners, and judges what neither level can:
 * Whether each interface's figure at the slice's pins fits its budget, which
   sign-off does not compare between the levels.
 
-Flat timing of the closing run (decoder-61 on slice-49), with the flow's
+Flat timing of the closing run (decoder-64 on slice-51), with the flow's
 parasitics of both levels, read:
 
 ==========================  ==============  ==============  =========================================
 figure (ps)                 slow            fast            worst path or pin
 ==========================  ==============  ==============  =========================================
-setup, func                 +34.5           +213.8          inside ``u_slice3`` (slow); ``synd_valid``
+setup, func                 +17.1           +211.4          inside ``u_slice1`` (slow); ``synd_valid``
                                                             to ``synd_ready`` (fast)
-hold, func                  +14.1           +10.1           inside a centre lane of the spine
-setup, shift and capture    +7,256.7        +7,499.0        the AXI chain's last flop to
+hold, func                  +18.5           +10.1           scan inputs of the load path (slow) and
+                                                            of a centre lane (fast)
+setup, shift and capture    +7,145.0        +7,510.8        the AXI chain's last flop to
                                                             ``scan_out[24]``
-hold, shift and capture     +14.1           +9.7            a centre lane (slow); ``scan_in[22]``
-                                                            into the syndrome input register (fast)
-syndrome stream in, out     +93.7, +89.2    +32.5, +81.3    setup at slow, hold at fast:
-                                                            ``synd_valid`` to ``synd_ready``, then
-                                                            ``synd_data[53]`` and ``synd_ready``
-correction stream in, out   +96.7, +110.8   +78.0, +64.9    ``corr_ready`` into the port registers,
-                                                            ``corr_data``
-insertion from the PLL pin  623.4           441.0           a centre lane register of the spine
-skew                        95.9            92.6            over 133,772 registers
+hold, shift and capture     +18.5           +10.1           as in func mode
+syndrome stream in, out     +91.8, +101.6   +25.2, +83.4    setup at slow, hold at fast:
+                                                            ``synd_valid`` to ``synd_ready`` and
+                                                            ``beat_valid``, then ``synd_ready``
+correction stream in, out   +94.3, +111.5   +69.4, +68.8    ``corr_ready`` into the port registers,
+                                                            ``corr_data`` and ``corr_iterations``
+insertion from the PLL pin  615.3           436.7           a row lane register of the spine
+skew                        98.3            90.4            over 133,814 registers
 ==========================  ==============  ==============  =========================================
 
 The stream rows give setup at the slow corner and hold at the fast one.

@@ -471,8 +471,8 @@ The ``hd_`` outputs and ``scan_out`` come closest to their budget (14.0 and
 19.3 ps left), since the readout's answer registers sit at the middle row,
 up to 440 um from the north and south rows' pins. On decoder-50 the
 ``hd_`` outputs read 454.7 ps, 10.3 ps over their budget of then, with
-+54.0 ps of setup through them. On the closing layout (decoder-61) they
-read 443.4 ps against 480 ps, and the ``scan_`` outputs 338.1 ps, since the
++54.0 ps of setup through them. On the closing layout (decoder-64) they
+read 432.1 ps against 480 ps, and the ``scan_`` outputs 324.2 ps, since the
 top's stitch enters each slice chain where its pins lie (integration
 notes, Port budgets). The scan chains are timed
 at ``core_clk`` in func mode too, because the scan flops' scan inputs are
@@ -747,7 +747,10 @@ channels               10 um
 =====================  ============================  ==================
 
 The die is 1 : 2.35, a little longer than the plan's 1 : 2.2, because the
-slice came out 272.4 um tall against its estimate of 260 um.
+slice came out 272.4 um tall against its estimate of 260 um. Since RTL
+freeze the floorplan keeps the slice's core at its frozen width of
+132.138 um whatever the netlist's area, and it stops if the area estimate
+at 62% falls more than 1% off that width.
 
 
 Clock tree, power and test
@@ -761,11 +764,15 @@ levels; the slice tree gets 250 ps and 60 ps of that. The top's row taps are
 balanced to the slice's port-register latency, since the merge buses cross
 the boundary on short register-to-register paths.
 
-As built, the trunk is a chain of ``BUFx12f`` buffers 90 to 145 um apart,
-mostly on M7, and each stage takes about 25 ps in the buffer and 13 to
-23 ps in the wire. It reaches the slices' ``clk`` pins 345 to 372 ps after
-the PLL pin at the slow corner, the south row last, and the slice's own
-tree adds 190 to 230 ps. The test clock mux is an AO22 that the RTL
+As built, the trunk is a chain of ``BUFx12f`` buffers about 100 um apart,
+and each stage takes about 25 ps in the buffer and 13 to 23 ps in the wire
+where the router keeps it on M6 and M7. On the closing layout (decoder-64)
+it reaches the slices' ``clk`` pins 321 to 363 ps after the PLL pin at the
+slow corner, the south row last, and the slice's own tree adds 204 to
+245 ps. The trunk's layers are the router's choice, and its delay moves
+with them: on decoder-62 a 304 um net of the trunk ran mostly on M5 and
+reached its far load with 174 ps of slew, and the south row's pins came
+427 ps after the PLL pin. The test clock mux is an AO22 that the RTL
 instantiates in RVT, and the layout moves it to SLVT before the tree is
 built, which takes 13 ps off every register's insertion. The tree builder balances the spine's registers
 against the slices' registers through the slices' timing views, and pads
@@ -780,9 +787,20 @@ A clock ECO on the routed top corrects both on extracted wires at the slow
 corner, before the timing ECO. While the insertion delay exceeds 630 ps it
 takes out the padding buffer nearest to the latest register, and it gives
 the stream and scan port registers that lie more than 20 ps before the
-register mean a ``BUFx4f`` on their leaf net (about 30 ps). On the closing
-layout it took out two padding buffers (654.0 to 623.3 ps) and put 12 delay
-buffers ahead of 87 port registers.
+register mean a ``BUFx4f`` on their leaf net (about 30 ps). A buffer whose
+two nets hold more than 150 um of wire is a repeater of the trunk and stays
+in, because taking one out made the south row 19 ps later (decoder-62), and
+the ECO stops once a round gains nothing. On the closing layout
+(decoder-64) the insertion was 615.1 ps before the ECO, so it took nothing
+out, and it put 17 delay buffers ahead of 84 port registers.
+
+A clock slew ECO follows on both levels. Sign-off allows 60 ps of slew at
+every clock pin at the typical corner, about 72 ps at the slow one, and a
+leaf whose registers drift apart after the tree step can exceed it once
+routed: on slice-50 one register stood 18 um from the other 25 of its
+``BUFx6f`` leaf and read 75.2 ps at the typical corner. The ECO resizes the
+driver of every clock pin over 65 ps at the slow corner to a ``BUFx12f``
+and gives a pin that is still over a buffer of its own.
 
 The forwarded clocks ``synd_clk`` and ``corr_clk`` each leave through a
 fixed buffer on a leaf of the tree and the port's own buffer, so they reach
@@ -816,11 +834,11 @@ For the drop analysis the SRAMs draw 1.8 mW per ``fakeram7_64x256`` and
 1.0 mW per other macro, so a slice's 32 memories draw
 1.8 + 31 x 1.0 = 32.8 mW. At the top each slice counts as one block whose
 power is its cells' power on the workload, read from the slice's own
-sign-off power run, plus those 32.8 mW. The slice's cells drew 29.1 mW
-there (slice-42), so each slice counts at 61.9 mW and the six at 371 mW.
+sign-off power run, plus those 32.8 mW. The slice's cells drew 29.6 mW
+there (slice-51), so each slice counts at 62.4 mW and the six at 374 mW.
 The figure is written by a script from that run's report. The slice's own
 analysis counts the memories at their Liberty power on the workload as
-well as the 32.8 mW (258.8 mW of memories, 287.8 mW in all), so its drop
+well as the 32.8 mW (258.7 mW of memories, 288.3 mW in all), so its drop
 figure is conservative.
 
 A slice's current enters the top's grid at the middle of each of its M6
