@@ -72,6 +72,8 @@ slice-46       slice    routed, ECO            16.5 (-408.0)     0 (-709)       
 slice-47       slice    routed, ECO            16.5 (-408.0)     0 (-709)             10.0   --        85,103     22,140 (62%)
 slice-48       slice    routed, ECO            25.2 (0.3)        0 (0)                10.0   --        83,895     22,071 (62%)
 slice-49       slice    routed, ECO            25.2 (0.3)        0 (0)                10.0   --        83,895     22,071 (62%)
+slice-50       slice    routed, ECO            19.5 (-354.0)     0 (-1,069)           9.2    --        84,523     22,054 (62%)
+slice-51       slice    routed, ECO            25.1 (-333.6)     0 (-2,909)           9.6    --        85,291     22,249 (62%)
 decoder-1      decoder  power grid failed      --                --                   --     --        --         --
 decoder-2      decoder  placed                 -298.0 (-289.8)   -231,626 (-152,919)  56.2   256       123,201    --
 decoder-3      decoder  placed                 -261.5 (-257.7)   -84,670 (-68,473)    60.3   256       122,368    220,173 (65%)
@@ -132,6 +134,9 @@ decoder-58     decoder  routed, 8 errors       27.6 (-190.9)     0 (-5,896)     
 decoder-59     decoder  routed, ECO            15.0 (-879.4)     0 (-14,645)          9.6    --        128,177    237,268 (67%)
 decoder-60     decoder  routed, ECO            18.7 (-202.1)     0 (-19,385)          9.2    --        126,876    236,767 (66%)
 decoder-61     decoder  routed, ECO            18.7 (-202.1)     0 (-19,385)          9.2    --        126,876    236,767 (66%)
+decoder-62     decoder  routed, ECO            26.2 (-8.1)       0 (-25)              10.0   --        124,399    237,087 (66%)
+decoder-63     decoder  routed, ECO            23.5 (-523.5)     0 (-10,732)          9.2    --        128,057    237,017 (66%)
+decoder-64     decoder  routed, ECO            27.3 (-173.8)     0 (-9,702)           10.0   --        128,550    236,964 (66%)
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -341,7 +346,20 @@ decoder-60   the top rebuilt with the scan stitch at the slices' pins and
              the clock ECO in the flow; flat timing passes, 105.6 ps of
              clock slew behind the ECO's ``BUFx2`` (``decoder-59.rst``)
 decoder-61   decoder-60 with a ``BUFx4f`` as the ECO's delay cell; the
-             closing run's top (``decoder-59.rst``)
+             closing run's top of release 1.0 (``decoder-59.rst``)
+slice-50     the edge-table admission in the RTL (commit 8151a5a); clock
+             slew 75.2 ps at the typical corner on one pin and a die two
+             sites wider than the frozen outline, sign-off fails
+             (``slice-50.rst``)
+decoder-62   the top on slice-50's views; flat insertion 693.0 ps after the
+             clock ECO took out a trunk repeater (``slice-50.rst``)
+slice-51     the frozen core width and the clock slew ECO, from a clean
+             checkout of commit fbc794d; ``SIGNOFF PASS``, rebuilt
+             identically at commit 8032790 (``slice-50.rst``)
+decoder-63   the top on slice-51's views; flat insertion 627.8 ps, sign-off
+             fails a crossing through the scan stitch (``slice-50.rst``)
+decoder-64   the stitch that keeps a synchronizer's first stage ahead of a
+             flop (commit 8032790); the closing run's top (``slice-50.rst``)
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the
