@@ -649,16 +649,17 @@ Size
 ----
 
 ``LANES`` is 64, the planned value, so a block moves through a slice in one
-cycle. The first synthesis of each level (slow corner, every register kept)
-gave these counts, which replace the first estimates of the plan (the top's
-from the synthesis after the load path's word register was added):
+cycle. Synthesis of each level (slow corner, every register kept) gives
+these counts, which replace the first estimates of the plan. They are the
+sign-off command's counts of the closing run's netlists (slice-51 and
+decoder-64), with the edge-table change in the slice:
 
 ===============  ===============  ===============  ==========================
 level            first estimate   synthesis        registers
 ===============  ===============  ===============  ==========================
-slice            50,000           54,980           19,043
-top              35,000           65,212           20,656
-decoder          335,000          394,092          134,914
+slice            50,000           55,021           19,050
+top              35,000           65,318           20,656
+decoder          335,000          395,444          134,956
 ===============  ===============  ===============  ==========================
 
 The slice is 10% above its estimate. The top is nearly twice its estimate

@@ -9,55 +9,59 @@ the memories and the per-column datapath (32 SRAMs each), and a spine of top
 logic merges their minima, applies the syndrome, decides convergence, and
 runs the syndrome and correction streams, an AXI4-Lite port and the PLL.
 
-<img src="runs/pictures/decoder-61.png" alt="Routed decoder: two columns of three slices beside the spine, the PLL at the north-west corner" height="400">
+<img src="runs/pictures/decoder-64.png" alt="Routed decoder: two columns of three slices beside the spine, the PLL at the north-west corner" height="400">
 
-The picture is the routed top of the closing run decoder-61 (`runs/`): two
+The picture is the routed top of the closing run decoder-64 (`runs/`): two
 columns of three slices (the east column mirrored) flank the spine. The
 darker bands in the spine are the placement regions of the merge network:
 the centre lanes at the middle row and the row lanes beside the north and
-south rows. The PLL stands against the north edge. `runs/pictures/slice-49.png`
+south rows. The PLL stands against the north edge. `runs/pictures/slice-51.png`
 shows the routed slice.
 
 ## Targets and results
 
-The slice is slice-49, built with `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit 4376f87 in an empty build folder; no input
-of the slice has changed since. The top is decoder-61, built by make on
-those slice views from commit 0893dc7, which adds a clock ECO on the routed
-top and a new scan stitch (`runs/decoder-59.rst`), and the remaining steps
-of `make signoff` ran one by one on that build. The figures below come
-from slice-49 and decoder-61. The RTL is that of commit da768fe (RTL
-freeze).
+The RTL is that of RTL freeze (commit da768fe) with one change after it:
+the slice admits an edge only while its entry in the update table lies in
+slots that no older layer holds (commit 8151a5a), which mends a hang and a
+lost write-back on layers of more than about 32 edges in one slice. Both
+levels were then laid out again (`runs/slice-50.rst`).
 
-The slice gave `SIGNOFF PASS` (slice-49). decoder-61's sign-off with
-`--record` passed every check but one, which failed only because its
-pending row for port skew no longer held (15.8 ps against 37.0 ps); the row
-was then removed (commit 78311de). The release runs (`signoff run --release`, each in a build folder of its
-own) then gave `SIGNOFF PASS` at both levels: the top with 30 checks passed
-on decoder-61 at commit 78311de, the slice with 29 on slice-49 at commit
-9a3788b, whose slice inputs are those of 78311de. Every own check passed.
+The slice is slice-51. `make signoff SIGNOFF_FLAGS=--record` built it from
+a clean checkout of commit fbc794d in an empty build folder, and again, to
+an identical DEF, at commit 8032790 in the same folder, where its sign-off
+gave `SIGNOFF PASS` (28 checks) once more. The top is decoder-64, built at
+commit 8032790 on slice-51's views. Its route stage ran in a `make
+final-decoder` beside that `make signoff`, whose own top step was stopped,
+and the remaining steps of `make signoff` (the top's sign-off with
+`--record`, the equivalence proof, the four-state reset check, the own
+checks and the views) ran one by one on the same build. The figures below
+come from slice-51 and decoder-64.
+
+Both sign-off runs with `--record` gave `SIGNOFF PASS`: the slice with 28
+checks passed, the top with 29. Every own check passed, and the views were
+written.
 
 | target (specification) | required | measured | source |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps | slice: +39.5 ps setup, +9.5 ps hold; top: +24.0 ps setup, +7.6 ps hold; both over every mode (func, shift, capture) and corner in sign-off; flat across both levels: +34.5 ps setup, +9.7 ps hold (own check) | slice-49, decoder-61 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps | slice: +23.7 ps setup, +8.3 ps hold; top: +42.9 ps setup, +6.7 ps hold; both over every mode (func, shift, capture) and corner in sign-off; flat across both levels: +17.1 ps setup, +10.1 ps hold (own check) | slice-51, decoder-64 |
 | iteration at 64 lanes, full window | at most 450 cycles | 285 cycles on the hardest window that the schedule generator covers (cycle model 287); 549 in the cycle model on a random window outside the covered set (specification, Iteration bound) | bench runs `workload` and `bound` |
 | lanes per slice (`LANES`) | 32 to 64, planned 64 | 64 | `rtl/qldpc_pkg.sv` |
-| cells | about 335,000 (first estimate) | 6 x 54,621 + 65,318 = 393,044 after synthesis; the planned sizes are corrected in the specification | sign-off size, decoder-61 |
+| cells | about 335,000 (first estimate) | 6 x 55,021 + 65,318 = 395,444 after synthesis; the planned sizes are corrected in the specification | sign-off size, slice-51 and decoder-64 |
 | SRAMs, PLL | 192 and one | 192 (32 a slice) and one | netlists |
-| SLVT share | at most 35% | slice 8.2% (6,311 of 77,021 standard cells), top 17.6% (17,781 of 101,104), 9.9% over the whole block | own check, decoder-61 |
-| partition utilization | 62% | 62.2% on the finished slice (cells, taps and macros over the core) | slice-49 |
-| outline (fixed at RTL freeze) | slice 134.298 x 272.430 um, die 390.798 x 919.620 um | as required (sign-off goals), 10 um channels | slice-49, decoder-61 |
+| SLVT share | at most 35% | slice 7.0% (5,396 of 76,762 standard cells), top 18.1% (18,567 of 102,846), 9.0% over the whole block | own check, decoder-64 |
+| partition utilization | 62% | 62.3% on the finished slice (cells, taps and macros over the core) | slice-51 |
+| outline (fixed at RTL freeze) | slice 134.298 x 272.430 um, die 390.798 x 919.620 um | as required (sign-off goals), 10 um channels | slice-51, decoder-64 |
 | routing layers | slices M1 to M6, top M1 to M7 | slice on M2 to M6, top on M2 to M7, no net above | sign-off routing |
 | PLL keep-out | 10 um for cells, no signal or core strap over the PLL, VDDA/VSSA from two bumps on M8/M9 | no cell in the ring (nearest 10.0 um), no signal wire and no VDD/VSS shape over the PLL, one M9 bump each for VDDA and VSSA on the PLL's stripes, checked on the delivered DEF and GDS | own check `pll-keepout` |
-| insertion delay, skew | 640 ps from the PLL pin, 120 ps, across both levels | 623.4 ps over every register of both levels at the slow corner (441.0 ps at the fast corner); skew 95.9 ps and 92.6 ps (flat timing) | own check, flat timing |
-| port skew (sign-off) | 5% of the period at the port registers | slice 16.2 ps; top 15.8 ps on the core clock at the slow corner (8.7 and 15.7 ps at the typical and fast corners), against 37.0 ps | slice-49, decoder-61 |
-| static IR drop | 3% per core rail (1% slice, 2% top), 2% VDDA/VSSA | slice 0.73% (VDD; VSS 0.72%) in sign-off (with the memories' Liberty power as well, so conservative); top 1.07% (VDD and VSS), VDDA/VSSA within 2%, in sign-off with each slice at 61.9 mW; slice plus top at the slices' pins: 0.71% (3.4 mV in the slice plus 1.1 mV at the top) in the project's own check | slice-49, decoder-61 |
-| stream budgets | 370 ps syndromes, 330 ps corrections (against `synd_clk` and `corr_clk` at the pins), 590 ps AXI | met in sign-off; flat: syndrome in +93.7 ps, out +89.2 ps; corrections in +96.7 ps, out +110.8 ps at the slow corner | decoder-61 |
-| slice port budgets | per interface (specification, Slice port budgets) | met inside the slice in sign-off; flat at the boundary: every interface within its budget, the `gmin_` inputs closest (435.7 ps against 444.42 ps) | slice-49, decoder-61 |
+| insertion delay, skew | 640 ps from the PLL pin, 120 ps, across both levels | 615.3 ps over every register of both levels at the slow corner (436.7 ps at the fast corner); skew 98.3 ps and 90.4 ps (flat timing) | own check, flat timing |
+| port skew (sign-off) | 5% of the period at the port registers | slice 30.7 ps; top 18.3 ps on the core clock at the slow corner (19.4 and 21.1 ps at the typical and fast corners), against 37.0 ps | slice-51, decoder-64 |
+| static IR drop | 3% per core rail (1% slice, 2% top), 2% VDDA/VSSA | slice 0.73% in sign-off (with the memories' Liberty power as well, so conservative); top 1.08% (VDD and VSS), VDDA/VSSA within 2%, in sign-off with each slice at 62.4 mW; slice plus top at the slices' pins: 0.73% (3.5 mV in the slice plus 1.1 mV at the top) in the project's own check | slice-51, decoder-64 |
+| stream budgets | 370 ps syndromes, 330 ps corrections (against `synd_clk` and `corr_clk` at the pins), 590 ps AXI | met in sign-off; flat: syndrome in +91.8 ps, out +101.6 ps; corrections in +94.2 ps, out +111.5 ps at the slow corner | decoder-64 |
+| slice port budgets | per interface (specification, Slice port budgets) | met inside the slice in sign-off; flat at the boundary: every interface within its budget, the `sts_` outputs and the `gmin_` inputs closest (432.1 and 429.4 ps against 444.42 ps) | slice-51, decoder-64 |
 
 The slice's power at the top is its cells' power from its own sign-off
-power run plus the specification's SRAM power for this analysis (29.1 +
-32.8 = 61.9 mW), written into `signoff/decoder.power.toml` by
+power run plus the specification's SRAM power for this analysis (29.6 +
+32.8 = 62.4 mW), written into `signoff/decoder.power.toml` by
 `flow/checks/slice_power.py` during `make signoff`. The slice's own drop
 analysis keeps the memories' Liberty power on top of the specification's
 figure, which makes its figure conservative.
@@ -67,49 +71,56 @@ figure, which makes its figure conservative.
 Closed:
 
 - The slice, from synthesis to GDS, signed off whole from a clean build
-  (`SIGNOFF PASS`, slice-49).
+  (`SIGNOFF PASS`, slice-51), with the edge-table change in its RTL.
 - The top, from synthesis to GDS with the slices merged: every sign-off
-  check passes, among them setup and hold in every mode at every corner,
-  port skew, clock slew, routing, DRC on the windows that the command
-  draws, LVS, the power grid and static drop, equivalence, crossings,
-  gate-level runs, coverage and mutants.
-- Insertion delay and skew across both levels (623.4 ps and 95.9 ps at
-  the slow corner), after a clock ECO on the routed top that takes padding
-  buffers out of the latest branches and delays the early port registers
-  (`tools/clock_eco.tcl`, `runs/decoder-59.rst`).
-- Every slice interface within its budget at the boundary, the `scan_`
-  outputs at 338.1 ps since the top's stitch enters each slice chain where
-  its pins lie.
+  check passes (decoder-64), among them setup and hold in every mode at
+  every corner, port skew, clock slew, routing, DRC on the windows that the
+  command draws, LVS, the power grid and static drop, equivalence,
+  crossings, gate-level runs, coverage and mutants.
+- Insertion delay and skew across both levels (615.3 ps and 98.3 ps at
+  the slow corner). A clock ECO on the routed top takes padding buffers out
+  of the latest branches while the insertion is over 630 ps (none on
+  decoder-64) and delays the early port registers, and a clock slew ECO on
+  each routed level holds every clock pin to 65 ps at the slow corner
+  (`tools/clock_eco.tcl`, `tools/clock_slew_eco.tcl`, `runs/slice-50.rst`).
+- Every slice interface within its budget at the boundary.
 - The stream budgets against the forwarded clocks, and hold across both
-  levels in every mode (+9.7 ps at the fast corner).
+  levels in every mode (+10.1 ps at the fast corner).
 - The project's own checks on the finished levels, all seven: scan shift
-  through every chain of both levels (134,914 flops on 25 chains), SLVT
+  through every chain of both levels (134,956 flops on 25 chains), SLVT
   share, partition utilization, flat timing, total static drop, the PLL
   keep-out.
+- Decoding of layers with up to 64 edges in one slice in any write-rank
+  order (bench cases `heavy`, `overtake` and `shuffle`), and the scan
+  chains' structure in CI.
 - The hand-off views (`make views`), the integration notes
   (`doc/integration.rst`) and the PLL notes and views (`doc/pll.rst`,
   `views/`). `signoff/pending` holds no row.
 
-Release 1.0 is **declared** at commit 78311de: the design is signed off
-flat with the PLL in place (`SIGNOFF PASS` at both levels in the release
-runs, every own check passing, no row in `signoff/pending`). It delivers
-the RTL and testbench, the constraints by mode, the layout scripts that
-rebuild both levels with `make signoff`, the hand-off views that
-`make views` writes, the per-partition port budgets and flat timing
-(`doc/integration.rst`) and the PLL views (`doc/pll.rst`, `views/`).
-Its known weaknesses are listed below. The commits after 78311de change
-documents and records only.
+Release 1.0 was declared at commit 78311de, on slice-49 and decoder-61.
+The edge-table change after it makes a new release necessary. Both levels
+now pass sign-off, every own check passes and `signoff/pending` is empty,
+but the release runs (`signoff run --release`) have not been made on
+slice-51 and decoder-64, so release 1.1 is not declared.
 
 Open or weak, as found:
 
-- Hold margins are small: +9.5 ps in the slice's sign-off, +7.6 ps in the
-  top's, +9.7 ps flat. The syndrome inputs' hold at the fast corner fell
-  from +47.6 to +32.5 ps with the clock ECO's delay buffers, and the top's
-  setup in sign-off from +37.7 to +24.0 ps.
-- The top's layout moves with any change of its inputs, and the clock ECO
-  aims at fixed margins (insertion 630 ps, port registers within 20 ps of
-  the mean) rather than at the limits, so a rebuilt top can land a few ps
-  either way.
+- The closing run is not one uninterrupted `make signoff`: the top's route
+  stage ran in a `make final-decoder` beside it, its DRC report had to be
+  written again after a second route of the same build was stopped, and
+  the later steps ran one by one (`runs/slice-50.rst`).
+- Hold margins are small: +8.3 ps in the slice's sign-off, +6.7 ps in
+  the top's, +10.1 ps flat. The slice's port skew is 30.7 ps against
+  37.0 ps (16.2 ps on slice-49).
+- The top's layout moves with any change of its inputs. The same flow gave
+  693.0 ps of insertion on slice-50's views (decoder-62) and 615.3 ps on
+  slice-51's, because the routed trunk to the south row came out 55 ps
+  slower on the first. A rebuilt top can therefore miss the insertion
+  limit, which the flow does not steer beyond the clock ECO's padding
+  buffers.
+- The bench case `overtake` reaches its fault only because position 0's
+  update waits for the 64-cycle prior copy at window start; `heavy` does
+  not depend on that.
 - The drop analysis feeds VDD and VSS over the whole of the top's M9 straps,
   which are the block's supply pins. The chip's bumps (16 um pads, 50 um
   apart per rail) sit on those straps, and their own share is the chip's.
@@ -155,12 +166,10 @@ root, with no scan flop or slice chain left off, and a step of its own shows
 those items failing on damaged copies of both placed DEFs. A router
 violation or negative slack after routing fails it unless `signoff/pending`
 lists that level's routing or slack.
-`.ci/run` installs what it needs and calls it. On the quiet machine, the
-landing run of commit d8cdb9c took 31 minutes (1,872 s). On the present
-machine a fresh clone of commit 84961cf, which holds the clock ECO and the
-new scan stitch, passed all 12 steps in 48 minutes with an empty HOME; its
-top routed with the same slacks as decoder-61 (+40.4 ps setup, +10.0 ps
-hold after the ECO). Later commits change documents only.
+`.ci/run` installs what it needs and calls it. On this machine the landing
+run of commit 8587a79 passed in 58 minutes (3,506 s). The commits since add
+the clock slew ECO at both levels, the chain items and three bench cases;
+their CI time has not been measured.
 
     make signoff
 
@@ -168,14 +177,13 @@ rebuilds every level to GDS, runs the whole sign-off of the slice and then
 of the top, and then the equivalence proof, the four-state reset check, the
 project's own checks on the finished levels (scan shift through every
 chain, SLVT share, partition utilization, flat timing across both levels,
-total static drop, PLL keep-out) and `make views`. It runs outside CI and
-took 2 h 34 min for the closing run of commit 20f40aa, whose steps were run one
-by one on one build (`runs/decoder-43.rst`). The latest closing run took
-45 minutes for synthesis, both layouts and the slice's sign-off, and
-2 h 20 min for the top's new route stage, its sign-off, the checks and the
-views (`runs/decoder-52.rst`). For the present closing run the top took
-50 minutes from placement to GDS (with one redone route stage), and its
-sign-off 81 minutes, with the own checks beside it (`runs/decoder-59.rst`).
+total static drop, PLL keep-out) and `make views`. It runs outside CI. For
+the present closing run the slice took 12 minutes from synthesis to GDS and
+its sign-off 29 to 33 minutes. The top took 64 minutes from placement to
+GDS, 13 of them in the router's repair after the clock ECO's delay buffers,
+and its
+sign-off 94 minutes, with the own checks beside it
+(`runs/slice-50.rst`).
 A layout stage is redone only when the content of its inputs changes.
 
     make views
