@@ -11,3 +11,6 @@ CLOCK_SLEW_ECO_TCL ?= $(TOOLS_DIR)/clock_slew_eco.tcl
 # Timing ECO on each level's routed database, where the level has one
 ROUTE_ECO_TCL_decoder ?= $(TOOLS_DIR)/route_eco.tcl
 ROUTE_ECO_TCL_slice ?= $(TOOLS_DIR)/route_eco.tcl
+
+# Design-rule check of each level's finished route, after its ECOs and fill
+ROUTE_CHECK_TCL ?= $(TOOLS_DIR)/route_check.tcl
