@@ -109,7 +109,7 @@ SLICE_PLACE_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(FLOW_DIR)/slice/config.mk \
 SLICE_PLACE_KEY := $(call layout_key,$(SLICE_PLACE_INPUTS),$(FLOW_SETTINGS))
 SLICE_CTS_KEY := $(call layout_key,,cts $(SLICE_PLACE_KEY))
 SLICE_GRT_KEY := $(call layout_key,,grt $(SLICE_CTS_KEY))
-SLICE_ROUTE_KEY := $(call layout_key,$(CLOCK_SLEW_ECO_TCL) $(ROUTE_ECO_TCL_slice),route $(SLICE_GRT_KEY) $(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN) $(CLOCK_SLEW))
+SLICE_ROUTE_KEY := $(call layout_key,$(CLOCK_SLEW_ECO_TCL) $(ROUTE_ECO_TCL_slice) $(ROUTE_CHECK_TCL),route $(SLICE_GRT_KEY) $(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN) $(CLOCK_SLEW))
 SLICE_FINAL_KEY := $(call layout_key,,final $(SLICE_ROUTE_KEY))
 SLICE_PLACED = $(SLICE_KEYS)/place.$(SLICE_PLACE_KEY)
 SLICE_CTS_DONE = $(SLICE_KEYS)/cts.$(SLICE_CTS_KEY)
@@ -161,9 +161,14 @@ endif
 # slack after routing stops a level unless the pending list holds a row for
 # that level's slack.
 SLICE_LATE_FLOW = $(SLICE_FLOW) BOTH_CORNERS=1
+# The route stage counts the violations of the finished route, after its
+# ECOs and fill, since the router's own report comes before them.
+SLICE_DRC_REPORT = $(SLICE_WORK)/reports/asap7/slice/base/5_route_drc_final.rpt
+SLICE_CHECK = cd $(SLICE_OUT)/layout && RESULTS=$(SLICE_RESULTS) ROUTE_DRC_REPORT=$(SLICE_DRC_REPORT) \
+  OMP_NUM_THREADS=$(PNR_THREADS)
 SLICE_REPORT = cd $(SLICE_OUT)/layout && RESULTS=$(SLICE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   SLACK_PENDING=$(call slack_pending,slice) \
-  REPORTS=$(SLICE_WORK)/reports/asap7/slice/base \
+  REPORTS=$(SLICE_WORK)/reports/asap7/slice/base ROUTE_DRC_REPORT=$(SLICE_DRC_REPORT) \
   MACRO_LIBS="$(SLICE_MACRO_LIBS)" COLUMN_USAGE=1 OMP_NUM_THREADS=$(PNR_THREADS)
 
 $(SLICE_CTS_DONE): $(SLICE_PLACED) $(if $(wildcard $(SLICE_RESULTS)/4_cts.odb),,FORCE)
@@ -185,6 +190,8 @@ $(SLICE_ROUTED): $(SLICE_GRT_DONE) $(if $(wildcard $(SLICE_RESULTS)/5_route.odb)
 	$(SLICE_ECO) $(CLOCK_SLEW) $(PNR_EXE) -exit $(CLOCK_SLEW_ECO_TCL) 2>&1 | tee clock_slew_eco.log
 	$(SLICE_ECO) $(PNR_EXE) -exit $(ROUTE_ECO_TCL_slice) 2>&1 | tee route_eco.log
 	$(SLICE_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(SLICE_DRC_REPORT)
+	$(SLICE_CHECK) $(PNR_EXE) -exit $(ROUTE_CHECK_TCL) 2>&1 | tee route_check.log
 	$(SLICE_REPORT) STAGE=route $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee route_report.log
 	cd $(SLICE_OUT)/layout && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
 	  MACRO_LEFS="$(SLICE_MACRO_LEFS)" DEF=final.def IMAGE=routed_full.png WIDTH=1600 \
@@ -312,9 +319,12 @@ check-chains-fault:
 # Decoder clock tree, routing and finishing, as for the slice
 
 DECODER_LATE_FLOW = $(DECODER_FLOW) BOTH_CORNERS=1 ROUTING_PENDING=$(call routing_pending,decoder)
+DECODER_DRC_REPORT = $(DECODER_WORK)/reports/asap7/decoder/base/5_route_drc_final.rpt
+DECODER_CHECK = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) ROUTE_DRC_REPORT=$(DECODER_DRC_REPORT) \
+  OMP_NUM_THREADS=$(PNR_THREADS)
 DECODER_REPORT = cd $(DECODER_OUT)/layout && RESULTS=$(DECODER_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   SLACK_PENDING=$(call slack_pending,decoder) ROUTING_PENDING=$(call routing_pending,decoder) \
-  REPORTS=$(DECODER_WORK)/reports/asap7/decoder/base \
+  REPORTS=$(DECODER_WORK)/reports/asap7/decoder/base ROUTE_DRC_REPORT=$(DECODER_DRC_REPORT) \
   MACRO_LIBS="$(SLICE_VIEWS)/qldpc_slice_slow.lib $(PLL_LIB)" \
   MACRO_LIBS_FAST="$(SLICE_VIEWS)/qldpc_slice_fast.lib $(PLL_FAST_LIB)" OMP_NUM_THREADS=$(PNR_THREADS)
 
@@ -383,7 +393,8 @@ CLOCK_ECO = CLOCK_ECO_SOURCE=u_pll/clk_out CLOCK_ECO_INSERTION=$(CLOCK_ECO_INSER
   CLOCK_ECO_DELAY_CELL=$(CLOCK_ECO_DELAY_CELL) CLOCK_ECO_JOINED_WIRE=$(CLOCK_ECO_JOINED_WIRE) \
   CLOCK_ECO_PORTS="$(CLOCK_ECO_PORTS)"
 
-DECODER_ROUTE_INPUTS = $(CLOCK_ECO_TCL_decoder) $(CLOCK_SLEW_ECO_TCL) $(ROUTE_ECO_TCL_decoder) $(ECO_SCAN_SDC)
+DECODER_ROUTE_INPUTS = $(CLOCK_ECO_TCL_decoder) $(CLOCK_SLEW_ECO_TCL) $(ROUTE_ECO_TCL_decoder) $(ROUTE_CHECK_TCL) \
+  $(ECO_SCAN_SDC)
 DECODER_FINAL_INPUTS = $(SLICE_GDS)
 DECODER_ROUTE_KEY := $(call layout_key,$(DECODER_ROUTE_INPUTS),route $(DECODER_GRT_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SCAN_HOLD_MARGIN) $(CLOCK_ECO) $(CLOCK_SLEW))
 DECODER_FINAL_KEY := $(call layout_key,$(DECODER_FINAL_INPUTS),final $(DECODER_ROUTE_KEY))
@@ -403,6 +414,8 @@ $(DECODER_ROUTED): $(DECODER_GRT_DONE) $(if $(wildcard $(DECODER_RESULTS)/5_rout
 	  ECO_BASE_SDC=$(DECODER_SDC) ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) \
 	  $(PNR_EXE) -exit $(ROUTE_ECO_TCL_decoder) 2>&1 | tee route_eco_scan.log
 	$(DECODER_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(DECODER_DRC_REPORT)
+	$(DECODER_CHECK) $(PNR_EXE) -exit $(ROUTE_CHECK_TCL) 2>&1 | tee route_check.log
 	$(DECODER_REPORT) STAGE=route $(PNR_EXE) -exit $(FLOW_DIR)/scripts/route_report.tcl 2>&1 | tee route_report.log
 	sha256sum $(DECODER_ROUTE_INPUTS) > $@
 

@@ -7,6 +7,18 @@ set_thread_count $::env(OMP_NUM_THREADS)
 
 source [file join [file dirname [info script]] corner_libs.tcl]
 
+proc count_violations {path} {
+  set violations 0
+  set drc [open $path]
+  while {[gets $drc line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $drc
+  return $violations
+}
+
 switch $stage {
   cts {
     read_db $results/4_cts.odb
@@ -28,15 +40,10 @@ switch $stage {
     read_sdc $results/5_route.sdc
     source $platform/setRC.tcl
     write_def routed.def
-    set violations 0
-    set drc [open $::env(REPORTS)/5_route_drc.rpt]
-    while {[gets $drc line] >= 0} {
-      if {[string match "violation type:*" $line]} {
-        incr violations
-      }
-    }
-    close $drc
-    puts "route: $violations violations left by the router"
+    set routed [count_violations $::env(REPORTS)/5_route_drc.rpt]
+    puts "route: $routed violations at the end of the detailed route"
+    set violations [count_violations $::env(ROUTE_DRC_REPORT)]
+    puts "route: $violations violations left in the finished route"
 
     # Extraction refuses a layout with shorts, so the estimate from the
     # global routes stands in for it and is named as such.
