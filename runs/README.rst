@@ -74,6 +74,7 @@ slice-48       slice    routed, ECO            25.2 (0.3)        0 (0)          
 slice-49       slice    routed, ECO            25.2 (0.3)        0 (0)                10.0   --        83,895     22,071 (62%)
 slice-50       slice    routed, ECO            19.5 (-354.0)     0 (-1,069)           9.2    --        84,523     22,054 (62%)
 slice-51       slice    routed, ECO            25.1 (-333.6)     0 (-2,909)           9.6    --        85,291     22,249 (62%)
+slice-52       slice    routed, ECO            25.1 (-333.6)     0 (-2,909)           9.6    --        85,291     22,249 (62%)
 decoder-1      decoder  power grid failed      --                --                   --     --        --         --
 decoder-2      decoder  placed                 -298.0 (-289.8)   -231,626 (-152,919)  56.2   256       123,201    --
 decoder-3      decoder  placed                 -261.5 (-257.7)   -84,670 (-68,473)    60.3   256       122,368    220,173 (65%)
@@ -137,6 +138,7 @@ decoder-61     decoder  routed, ECO            18.7 (-202.1)     0 (-19,385)    
 decoder-62     decoder  routed, ECO            26.2 (-8.1)       0 (-25)              10.0   --        124,399    237,087 (66%)
 decoder-63     decoder  routed, ECO            23.5 (-523.5)     0 (-10,732)          9.2    --        128,057    237,017 (66%)
 decoder-64     decoder  routed, ECO            27.3 (-173.8)     0 (-9,702)           10.0   --        128,550    236,964 (66%)
+decoder-65     decoder  routed, ECO            27.3 (-173.8)     0 (-9,702)           10.0   --        128,550    236,964 (66%)
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -360,6 +362,12 @@ decoder-63   the top on slice-51's views; flat insertion 627.8 ps, sign-off
              fails a crossing through the scan stitch (``slice-50.rst``)
 decoder-64   the stitch that keeps a synchronizer's first stage ahead of a
              flop (commit 8032790); the closing run's top (``slice-50.rst``)
+slice-52     the closing run's slice, from a clean checkout of commit
+             de79d83 by one uninterrupted ``make signoff``; the same layout
+             as slice-51, ``SIGNOFF PASS`` (``decoder-65.rst``)
+decoder-65   the closing run's top, in the same run; the same routed DEF as
+             decoder-64, 50 router violations before the ECOs and none
+             after them (``decoder-65.rst``)
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the

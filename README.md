@@ -26,16 +26,13 @@ slots that no older layer holds (commit 8151a5a), which mends a hang and a
 lost write-back on layers of more than about 32 edges in one slice. Both
 levels were then laid out again (`runs/slice-50.rst`).
 
-The slice is slice-51. `make signoff SIGNOFF_FLAGS=--record` built it from
-a clean checkout of commit fbc794d in an empty build folder, and again, to
-an identical DEF, at commit 8032790 in the same folder, where its sign-off
-gave `SIGNOFF PASS` (28 checks) once more. The top is decoder-64, built at
-commit 8032790 on slice-51's views. Its route stage ran in a `make
-final-decoder` beside that `make signoff`, whose own top step was stopped,
-and the remaining steps of `make signoff` (the top's sign-off with
-`--record`, the equivalence proof, the four-state reset check, the own
-checks and the views) ran one by one on the same build. The figures below
-come from slice-51 and decoder-64.
+The closing run is one uninterrupted `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit de79d83 in an empty build folder
+(`runs/decoder-65.rst`). It rebuilt the slice to the same final DEF as
+slice-51 and the top to the same routed DEF as decoder-64, so the run
+names slice-52 and decoder-65 stand for the layouts of slice-51 and
+decoder-64, and the pictures above are theirs. The figures below come from
+this run.
 
 Both sign-off runs with `--record` gave `SIGNOFF PASS`: the slice with 28
 checks passed, the top with 29. Every own check passed, and the views were
@@ -43,21 +40,21 @@ written.
 
 | target (specification) | required | measured | source |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps | slice: +23.7 ps setup, +8.3 ps hold; top: +42.9 ps setup, +6.7 ps hold; both over every mode (func, shift, capture) and corner in sign-off; flat across both levels: +17.1 ps setup, +10.1 ps hold (own check) | slice-51, decoder-64 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 740.7 ps | slice: +23.7 ps setup, +8.3 ps hold; top: +42.9 ps setup, +6.7 ps hold; both over every mode (func, shift, capture) and corner in sign-off; flat across both levels: +17.1 ps setup, +10.1 ps hold (own check) | slice-52, decoder-65 |
 | iteration at 64 lanes, full window | at most 450 cycles | 285 cycles on the hardest window that the schedule generator covers (cycle model 287); 549 in the cycle model on a random window outside the covered set (specification, Iteration bound) | bench runs `workload` and `bound` |
 | lanes per slice (`LANES`) | 32 to 64, planned 64 | 64 | `rtl/qldpc_pkg.sv` |
-| cells | about 335,000 (first estimate) | 6 x 55,021 + 65,318 = 395,444 after synthesis; the planned sizes are corrected in the specification | sign-off size, slice-51 and decoder-64 |
+| cells | about 335,000 (first estimate) | 6 x 55,021 + 65,318 = 395,444 after synthesis; the planned sizes are corrected in the specification | sign-off size, slice-52 and decoder-65 |
 | SRAMs, PLL | 192 and one | 192 (32 a slice) and one | netlists |
-| SLVT share | at most 35% | slice 7.0% (5,396 of 76,762 standard cells), top 18.1% (18,567 of 102,846), 9.0% over the whole block | own check, decoder-64 |
-| partition utilization | 62% | 62.3% on the finished slice (cells, taps and macros over the core) | slice-51 |
-| outline (fixed at RTL freeze) | slice 134.298 x 272.430 um, die 390.798 x 919.620 um | as required (sign-off goals), 10 um channels | slice-51, decoder-64 |
+| SLVT share | at most 35% | slice 7.0% (5,396 of 76,762 standard cells), top 18.1% (18,567 of 102,846), 9.0% over the whole block | own check, decoder-65 |
+| partition utilization | 62% | 62.3% on the finished slice (cells, taps and macros over the core) | slice-52 |
+| outline (fixed at RTL freeze) | slice 134.298 x 272.430 um, die 390.798 x 919.620 um | as required (sign-off goals), 10 um channels | slice-52, decoder-65 |
 | routing layers | slices M1 to M6, top M1 to M7 | slice on M2 to M6, top on M2 to M7, no net above | sign-off routing |
 | PLL keep-out | 10 um for cells, no signal or core strap over the PLL, VDDA/VSSA from two bumps on M8/M9 | no cell in the ring (nearest 10.0 um), no signal wire and no VDD/VSS shape over the PLL, one M9 bump each for VDDA and VSSA on the PLL's stripes, checked on the delivered DEF and GDS | own check `pll-keepout` |
 | insertion delay, skew | 640 ps from the PLL pin, 120 ps, across both levels | 615.3 ps over every register of both levels at the slow corner (436.7 ps at the fast corner); skew 98.3 ps and 90.4 ps (flat timing) | own check, flat timing |
-| port skew (sign-off) | 5% of the period at the port registers | slice 30.7 ps; top 18.3 ps on the core clock at the slow corner (19.4 and 21.1 ps at the typical and fast corners), against 37.0 ps | slice-51, decoder-64 |
-| static IR drop | 3% per core rail (1% slice, 2% top), 2% VDDA/VSSA | slice 0.73% in sign-off (with the memories' Liberty power as well, so conservative); top 1.08% (VDD and VSS), VDDA/VSSA within 2%, in sign-off with each slice at 62.4 mW; slice plus top at the slices' pins: 0.73% (3.5 mV in the slice plus 1.1 mV at the top) in the project's own check | slice-51, decoder-64 |
-| stream budgets | 370 ps syndromes, 330 ps corrections (against `synd_clk` and `corr_clk` at the pins), 590 ps AXI | met in sign-off; flat: syndrome in +91.8 ps, out +101.6 ps; corrections in +94.2 ps, out +111.5 ps at the slow corner | decoder-64 |
-| slice port budgets | per interface (specification, Slice port budgets) | met inside the slice in sign-off; flat at the boundary: every interface within its budget, the `sts_` outputs and the `gmin_` inputs closest (432.1 and 429.4 ps against 444.42 ps) | slice-51, decoder-64 |
+| port skew (sign-off) | 5% of the period at the port registers | slice 30.7 ps; top 18.3 ps on the core clock at the slow corner (19.4 and 21.1 ps at the typical and fast corners), against 37.0 ps | slice-52, decoder-65 |
+| static IR drop | 3% per core rail (1% slice, 2% top), 2% VDDA/VSSA | slice 0.73% in sign-off (with the memories' Liberty power as well, so conservative); top 1.08% (VDD and VSS), VDDA/VSSA within 2%, in sign-off with each slice at 62.4 mW; slice plus top at the slices' pins: 0.73% (3.5 mV in the slice plus 1.1 mV at the top) in the project's own check | slice-52, decoder-65 |
+| stream budgets | 370 ps syndromes, 330 ps corrections (against `synd_clk` and `corr_clk` at the pins), 590 ps AXI | met in sign-off; flat: syndrome in +91.8 ps, out +101.6 ps; corrections in +94.2 ps, out +111.5 ps at the slow corner | decoder-65 |
+| slice port budgets | per interface (specification, Slice port budgets) | met inside the slice in sign-off; flat at the boundary: every interface within its budget, the `sts_` outputs and the `gmin_` inputs closest (432.1 and 429.4 ps against 444.42 ps) | slice-52, decoder-65 |
 
 The slice's power at the top is its cells' power from its own sign-off
 power run plus the specification's SRAM power for this analysis (29.6 +
@@ -70,17 +67,19 @@ figure, which makes its figure conservative.
 
 Closed:
 
-- The slice, from synthesis to GDS, signed off whole from a clean build
-  (`SIGNOFF PASS`, slice-51), with the edge-table change in its RTL.
+- Sign-off as the requirements define it: one `make signoff` from a clean
+  checkout gave `SIGNOFF PASS` at both levels, and every own check passed
+  (commit de79d83, slice-52 and decoder-65).
+- The slice, from synthesis to GDS, with the edge-table change in its RTL.
 - The top, from synthesis to GDS with the slices merged: every sign-off
-  check passes (decoder-64), among them setup and hold in every mode at
+  check passes, among them setup and hold in every mode at
   every corner, port skew, clock slew, routing, DRC on the windows that the
   command draws, LVS, the power grid and static drop, equivalence,
   crossings, gate-level runs, coverage and mutants.
 - Insertion delay and skew across both levels (615.3 ps and 98.3 ps at
   the slow corner). A clock ECO on the routed top takes padding buffers out
   of the latest branches while the insertion is over 630 ps (none on
-  decoder-64) and delays the early port registers, and a clock slew ECO on
+  decoder-65) and delays the early port registers, and a clock slew ECO on
   each routed level holds every clock pin to 65 ps at the slow corner
   (`tools/clock_eco.tcl`, `tools/clock_slew_eco.tcl`, `runs/slice-50.rst`).
 - Every slice interface within its budget at the boundary.
@@ -99,16 +98,12 @@ Closed:
 
 Release 1.0 was declared at commit 78311de, on slice-49 and decoder-61.
 The edge-table change after it makes a new release necessary. Both levels
-now pass sign-off, every own check passes and `signoff/pending` is empty,
-but the release runs (`signoff run --release`) have not been made on
-slice-51 and decoder-64, so release 1.1 is not declared.
+now pass sign-off, every own check passes and `signoff/pending` is empty.
+The slice's release run (`signoff run --release`) passed on slice-52, but
+the top's had not ended on decoder-65, so release 1.1 is not declared.
 
 Open or weak, as found:
 
-- The closing run is not one uninterrupted `make signoff`: the top's route
-  stage ran in a `make final-decoder` beside it, its DRC report had to be
-  written again after a second route of the same build was stopped, and
-  the later steps ran one by one (`runs/slice-50.rst`).
 - Hold margins are small: +8.3 ps in the slice's sign-off, +6.7 ps in
   the top's, +10.1 ps flat. The slice's port skew is 30.7 ps against
   37.0 ps (16.2 ps on slice-49).
@@ -163,13 +158,15 @@ four-state reset check. The floorplan check of each placed level also
 traces its scan chains (16 in the slice, 24 core chains and the AXI chain at
 the top) from `scan_in` to `scan_out` of the same bit, each on one clock
 root, with no scan flop or slice chain left off, and a step of its own shows
-those items failing on damaged copies of both placed DEFs. A router
-violation or negative slack after routing fails it unless `signoff/pending`
-lists that level's routing or slack.
-`.ci/run` installs what it needs and calls it. On this machine the landing
-run of commit 8587a79 passed in 58 minutes (3,506 s). The commits since add
-the clock slew ECO at both levels, the chain items and three bench cases;
-their CI time has not been measured.
+those items failing on damaged copies of both placed DEFs. A design-rule
+violation left in a level's finished route (after its ECOs and fill), or
+negative slack after routing, fails it unless `signoff/pending` lists that
+level's routing or slack.
+`.ci/run` installs what it needs and calls it. On this machine it passed
+13 of 13 steps in 102 minutes on a clean clone of commit de79d83 with an
+empty `HOME`, beside the closing run; the top's route stage took 55 of
+them, 42 in its ECOs (`runs/decoder-65.rst`). That is well over the aim of
+30 minutes.
 
     make signoff
 
@@ -178,12 +175,10 @@ of the top, and then the equivalence proof, the four-state reset check, the
 project's own checks on the finished levels (scan shift through every
 chain, SLVT share, partition utilization, flat timing across both levels,
 total static drop, PLL keep-out) and `make views`. It runs outside CI. For
-the present closing run the slice took 12 minutes from synthesis to GDS and
-its sign-off 29 to 33 minutes. The top took 64 minutes from placement to
-GDS, 13 of them in the router's repair after the clock ECO's delay buffers,
-and its
-sign-off 94 minutes, with the own checks beside it
-(`runs/slice-50.rst`).
+the present closing run the slice took 8 minutes from synthesis to GDS and
+its sign-off 40 minutes, with a CI run beside it. The top took 63 minutes
+from synthesis to GDS and its sign-off 106 minutes, and the whole run 263
+minutes (`runs/decoder-65.rst`).
 A layout stage is redone only when the content of its inputs changes.
 
     make views
