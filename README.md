@@ -113,6 +113,13 @@ Open or weak, as found:
   slower on the first. A rebuilt top can therefore miss the insertion
   limit, which the flow does not steer beyond the clock ECO's padding
   buffers.
+- CI takes 102 minutes against the aim of 30. The top's route stage takes
+  55 of them, 42 in the clock and timing ECOs, nearly all of that the
+  router's repair after their edits.
+- The top's detailed route ends with 50 violations (17 shorts), and the
+  ECOs' reroutes clear them. The stage checks the finished route, so a
+  layout in which they stay fails, but the flow has no step of its own
+  that cures them.
 - The bench case `overtake` reaches its fault only because position 0's
   update waits for the 64-cycle prior copy at window start; `heavy` does
   not depend on that.
