@@ -75,6 +75,7 @@ slice-49       slice    routed, ECO            25.2 (0.3)        0 (0)          
 slice-50       slice    routed, ECO            19.5 (-354.0)     0 (-1,069)           9.2    --        84,523     22,054 (62%)
 slice-51       slice    routed, ECO            25.1 (-333.6)     0 (-2,909)           9.6    --        85,291     22,249 (62%)
 slice-52       slice    routed, ECO            25.1 (-333.6)     0 (-2,909)           9.6    --        85,291     22,249 (62%)
+slice-53       slice    routed, ECO            25.1 (-333.6)     0 (-2,909)           9.6    --        85,291     22,249 (62%)
 decoder-1      decoder  power grid failed      --                --                   --     --        --         --
 decoder-2      decoder  placed                 -298.0 (-289.8)   -231,626 (-152,919)  56.2   256       123,201    --
 decoder-3      decoder  placed                 -261.5 (-257.7)   -84,670 (-68,473)    60.3   256       122,368    220,173 (65%)
@@ -139,6 +140,7 @@ decoder-62     decoder  routed, ECO            26.2 (-8.1)       0 (-25)        
 decoder-63     decoder  routed, ECO            23.5 (-523.5)     0 (-10,732)          9.2    --        128,057    237,017 (66%)
 decoder-64     decoder  routed, ECO            27.3 (-173.8)     0 (-9,702)           10.0   --        128,550    236,964 (66%)
 decoder-65     decoder  routed, ECO            27.3 (-173.8)     0 (-9,702)           10.0   --        128,550    236,964 (66%)
+decoder-66     decoder  routed, ECO            27.3 (-173.8)     0 (-9,702)           10.0   --        128,550    236,964 (66%)
 =============  =======  =====================  ================  ===================  =====  ========  =========  ==============
 
 The runs differed as follows.
@@ -368,6 +370,10 @@ slice-52     the closing run's slice, from a clean checkout of commit
 decoder-65   the closing run's top, in the same run; the same routed DEF as
              decoder-64, 50 router violations before the ECOs and none
              after them (``decoder-65.rst``)
+slice-53     both levels rebuilt from commit af5e270 for the release runs;
+             the same final DEF as slice-52 (``decoder-65.rst``)
+decoder-66   the top of that rebuild; the same routed DEF as decoder-65
+             (``decoder-65.rst``)
 ===========  ==================================================================
 
 The slice's overflow is nearly all horizontal and on M6, where M6 is the

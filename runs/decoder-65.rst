@@ -1,5 +1,5 @@
-Route stage count and an uninterrupted closing run (slice-52, decoder-65)
-=========================================================================
+Route stage count, the closing run and the release runs (slice-52 to decoder-66)
+================================================================================
 
 CI of commit 0e5e625 failed at the top's route stage, after 7,512 s:
 
@@ -136,5 +136,42 @@ had ended:
 
 ``signoff run signoff/decoder.toml --release`` started on decoder-65's
 build once the top's sign-off had ended, beside the rest of ``make
-signoff``. It had not ended when this record was written, so release 1.1
-is not declared.
+signoff``. The machine was restarted before it ended, and the build folder
+was lost with it.
+
+Both levels were then built again from commit af5e270, whose layout inputs
+are those of de79d83, with ``make final-slice`` and ``make final-decoder``
+in an empty build folder and 8 threads, in 56 minutes. slice-53 has the
+final DEF of slice-52 (sha256 04ba0155...), and decoder-66 the routed DEF
+of decoder-65 (sha256 4cc6e0c4...). The top's release run on them failed
+one check:
+
+.. code-block:: text
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail qldpc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL decoder (not signed off): 29 passed; failed: levels; not
+        applicable: frozen, antenna, rebuilt, faults
+
+The check takes the slice's own run from the build folder, and only the
+layouts had been built there, while ``make signoff`` runs the slice's
+sign-off ahead of the top's. ``signoff run signoff/slice.toml --release``
+then ran in the slice's own output folder (30 minutes), and the top's
+release run again after it:
+
+.. code-block:: text
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt,
+        levels, faults
+
+.. code-block:: text
+
+    PASS  routing      5 of 5 items passed, 4598 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS decoder: 30 passed; not applicable: frozen, antenna,
+        rebuilt, faults
+
+The top's release run took 77 minutes, and its figures equal the closing
+run's. Release 1.1 is declared on these runs.

@@ -97,10 +97,10 @@ Closed:
   `views/`). `signoff/pending` holds no row.
 
 Release 1.0 was declared at commit 78311de, on slice-49 and decoder-61.
-The edge-table change after it makes a new release necessary. Both levels
-now pass sign-off, every own check passes and `signoff/pending` is empty.
-The slice's release run (`signoff run --release`) passed on slice-52, but
-the top's had not ended on decoder-65, so release 1.1 is not declared.
+Release 1.1, with the edge-table change, is declared at commit af5e270:
+both levels were built again there to the layouts of slice-52 and
+decoder-65 (slice-53 and decoder-66), and `signoff run --release` gave
+`SIGNOFF PASS` at both (`runs/decoder-65.rst`).
 
 Open or weak, as found:
 
